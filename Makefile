@@ -294,6 +294,11 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; else echo "own checks: all passed"; fi
 
+# Cells of the routed database by unit and kind, for the specification's size table
+.PHONY: cell-counts
+cell-counts:
+	openroad -python -exit scripts/cell_counts.py $(ROUTED_ODB)
+
 # Own checks on the routed database, or on ROUTED_ODB
 ROUTED_ODB ?= $(RESULTS)/6_final.odb
 ROUTED_SDC ?= $(RESULTS)/6_final.sdc

@@ -880,14 +880,39 @@ mesh on M8 and M9. The figures below come from the placement run
 Outline
 ~~~~~~~
 
-The outline is sized from the synthesized netlist, with every flop counted at
-the area of its scan twin and padding not counted. Cells take 11,066 um2 and
-the eight macros 2,624 um2. At 52% utilization of the core outside the TSV
-keep-out, which removes 0.30 x 0.25 = 7.5% of the core, the core needs
-13,690 / 0.52 / 0.925 = 28,460 um2. At an aspect ratio of 1.6 the core is
-213.4 x 133.4 um (494 rows of 0.27 um), and the die is 214.5 x 134.5 um with
-two rows and ten sites of margin for pin access. The outline script computes
-these figures at every build from the netlist.
+The outline is fixed at 217.120 x 136.480 um (29,633 um2), so that a late
+netlist change no longer moves it. It was sized from the frozen netlist, with
+every flop counted at the area of its scan twin and padding not counted: cells
+take 11,376 um2 and the eight macros 2,624 um2. At 52% utilization of the core
+outside the TSV keep-out, which removes 0.30 x 0.25 = 7.5% of the core, and at
+an aspect ratio of 1.6, the core is 216.0 x 135.0 um (4,000 sites, 500 rows of
+0.27 um), with two rows and ten sites of margin to the die edge for pin access.
+That die of 217.08 x 136.08 um is then widened to the next edges that suit the
+reserved tracks, as below. The limit on the die area is 29,650 um2. The outline
+script reports the utilization that the current netlist reaches in the fixed
+core (51.9% for the netlist of run ``full_pass_3``).
+
+The M6 and M7 tracks lie at 0.016 + 0.064k um from the block's origin and the
+reserved ones at 0.016 + 0.256k um. M4 and M5, which carry the pins, lie at
+0.012 + 0.048k um. A copy that is mirrored about its vertical axis (``MY``) moves
+a track at x to W - x, so its tracks fall on the same grid as an unmirrored
+copy's exactly when W - 0.016 is again 0.016 past a whole number of periods,
+that is when W is 0.032 um past a multiple of 0.256 um. The same holds for H
+and ``MX``. W = 217.120 um (848 periods + 0.032) and H = 136.480 um (533 periods +
+0.032) are the smallest such edges at or above the sized die.
+
+The copies on the other TSV fields may be placed in ``R0``, ``MX``, ``MY`` and
+``R180``. The chip must put each copy's lower-left corner on a multiple of
+0.768 um (the common period of the 0.256 um reserved tracks and the 0.048 um pin
+tracks) in both directions. Every copy's reserved and other M6 and M7 tracks then
+fall on the kit's own track grid, whose M6 and M7 origin is 0.016 um. The pin
+tracks cannot follow in a mirrored direction: 0.016 and 0.012 differ by a
+quarter of their common step of 0.016 um, so no width serves both grids. With W
+and H as chosen, the M5 pins of an ``MY`` or ``R180`` copy and the M4 pins of an
+``MX`` or ``R180`` copy lie 0.008 um from the kit's M5 and M4 tracks (at
+0.004 + 0.048k um from the chip's origin, against 0.012 + 0.048k). The chip must
+therefore give its M4 and M5 tracks over those copies an origin of 0.004 um, or
+reach those pins by off-track access.
 
 The TSV keep-out covers the southeast corner from x = 150.1 um and up to
 y = 33.75 um, rounded outwards to the site and row grid. It holds a placement
@@ -1011,10 +1036,111 @@ offset of -3.1 ps.
 Sizes
 ~~~~~
 
-At ``DESKEW_DEPTH`` 7 the synthesized netlist of run ``full_pass_3`` holds
-60,060 cells, among them 18,777 flops and 509 clock gates; placement holds
-59,646 standard cells and the routed block 69,614, with the tree, hold and
-repair cells. That is above the planned 50,000 instances. The depth is at its smallest legal
-value, so the difference is carried by the units themselves, mainly the slave
-port's two 32-entry outstanding tables and the per-entry clock gates of the
-queues and the window.
+The planned size of about 50,000 placed instances does not hold. At
+``DESKEW_DEPTH`` 7, the smallest depth that meets the skew tolerance, the
+synthesized netlist of run ``full_pass_3`` holds 60,060 cells, among them
+18,777 flops and 509 clock gates. Placement holds 59,646 standard cells, and
+the routed block 69,614 with the tree, hold and repair cells (fillers, decaps
+and taps not counted). The difference is carried by the units themselves,
+mainly the master port's 48-entry W queue and the slave port's two 32-entry
+outstanding tables, each entry behind its own clock gate.
+
+The table gives the routed block of run ``full_pass_3`` by unit and kind, as
+``make cell-counts`` reports it. Flat synthesis keeps unit names only on
+registers and clock gates, so the script assigns every other logic cell to the
+unit of most of its neighbours. Tree, hold and repair cells are counted for the
+block as a whole.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Clock gates
+     - Logic
+     - Total
+   * - ``u_master_port``
+     - 9,105
+     - 69
+     - 8,019
+     - 17,193
+   * - ``u_slave_port``
+     - 3,839
+     - 117
+     - 8,761
+     - 12,717
+   * - ``u_window``
+     - 1,461
+     - 256
+     - 3,653
+     - 5,370
+   * - ``u_deskew`` (nine lanes)
+     - 1,944
+     - 63
+     - 3,259
+     - 5,266
+   * - ``u_link``
+     - 667
+     - 0
+     - 3,231
+     - 3,898
+   * - ``u_destriper``
+     - 300
+     - 1
+     - 3,048
+     - 3,349
+   * - ``u_checker``
+     - 418
+     - 2
+     - 1,631
+     - 2,051
+   * - ``u_replay``
+     - 199
+     - 1
+     - 1,696
+     - 1,896
+   * - ``u_arbiter``
+     - 290
+     - 0
+     - 1,135
+     - 1,425
+   * - ``u_packer``
+     - 214
+     - 0
+     - 868
+     - 1,082
+   * - ``u_regs``
+     - 152
+     - 0
+     - 565
+     - 717
+   * - ``u_striper``
+     - 180
+     - 0
+     - 362
+     - 542
+   * - reset synchronizers and other
+     - 8
+     - 0
+     - 25
+     - 33
+   * - clock trees
+     -
+     -
+     - 5,319
+     - 5,319
+   * - hold buffers
+     -
+     -
+     - 4,461
+     - 4,461
+   * - repair and port buffers
+     -
+     -
+     - 4,295
+     - 4,295
+   * - Total
+     - 18,777
+     - 509
+     - 50,328
+     - 69,614

@@ -37,8 +37,11 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
 export PDN_TCL          = $(PROJECT_ROOT)/flow/pdn.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
-export TARGET_UTILIZATION = 52
-export OUTLINE_ASPECT   = 1.6
+
+# Fixed outline, derived in the specification (Floorplan, Outline): each edge is 0.032 um past a whole
+# number of reserved-track periods, so that the M6 and M7 tracks of a mirrored copy fall on the same grid
+export OUTLINE_DIE_UM   = 217.120 136.480
+export OUTLINE_MARGIN_UM = 0.540
 export KEEPOUT_WIDTH_FRACTION = 0.30
 export KEEPOUT_HEIGHT_FRACTION = 0.25
 export POST_PDN_TCL     = $(PROJECT_ROOT)/flow/rules.tcl

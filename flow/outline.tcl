@@ -1,4 +1,4 @@
-# Outline from the synthesized netlist
+# Outline check against the synthesized netlist
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 1_synth.odb 1_synth.sdc
@@ -26,14 +26,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core so that cells and macros fill the target share of the area outside the keep-out
-set utilization [expr {$::env(TARGET_UTILIZATION) / 100.0}]
-set aspect $::env(OUTLINE_ASPECT)
-set free_share [expr {1.0 - $::env(KEEPOUT_WIDTH_FRACTION) * $::env(KEEPOUT_HEIGHT_FRACTION)}]
-set core_target [expr {($cell_area + $macro_area) / $utilization / $free_share}]
-set core_height [expr {sqrt($core_target / $aspect)}]
-
-# Snap to an even number of rows and whole sites
+# Find the site and the reserved-track period of the kit
 foreach library [$db getLibs] {
   set found [$library findSite $::env(PLACE_SITE)]
   if {$found ne "NULL"} {
@@ -42,26 +35,39 @@ foreach library [$db getLibs] {
 }
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set site_width [expr {double([$site getWidth]) / $dbu}]
-set rows [expr {2 * round($core_height / $row_height / 2.0)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($aspect * $core_height / $site_width)}]
+set tech [$db getTech]
+set period [expr {4 * [[$tech findLayer M6] getPitch]}]
+if {[[$tech findLayer M7] getPitch] * 4 != $period} {
+  error "outline: M6 and M7 reserved-track periods differ"
+}
+
+# Check the fixed outline: each edge 0.032 um past a whole number of periods
+lassign $::env(OUTLINE_DIE_UM) die_width die_height
+set margin $::env(OUTLINE_MARGIN_UM)
+foreach {edge value} [list width $die_width height $die_height] {
+  set remainder [expr {round($value * $dbu) % $period}]
+  if {$remainder != round(0.032 * $dbu)} {
+    error [format "outline: die %s %.3f um is %d dbu past a period of %d dbu, not 32" $edge $value $remainder $period]
+  }
+}
+
+# Fit whole sites and an even number of rows inside the margin
+set sites [expr {int(floor(($die_width - 2 * $margin) / $site_width + 1e-6))}]
+set rows [expr {2 * int(floor(($die_height - 2 * $margin) / $row_height / 2 + 1e-6))}]
 set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
 
-# Keep a margin of two rows and ten sites to the die edge for pin access
-set margin_y [expr {2 * $row_height}]
-set margin_x [expr {10 * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-
+# Report the utilization that the netlist reaches outside the keep-out
+set free_share [expr {1.0 - $::env(KEEPOUT_WIDTH_FRACTION) * $::env(KEEPOUT_HEIGHT_FRACTION)}]
 set achieved [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height * $free_share)}]
 puts [format "Outline: cells %.1f um2 (%d flops as scan flops), macros %.1f um2" $cell_area $flops $macro_area]
-puts [format "Outline: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \
-  $core_width $core_height $die_width $die_height $achieved]
+puts [format "Outline: core %.3f x %.3f um (%d sites, %d rows), die %.3f x %.3f um (%.1f um2), utilization %.2f%%" \
+  $core_width $core_height $sites $rows $die_width $die_height [expr {$die_width * $die_height}] $achieved]
 
 set out [open $::env(OUTLINE_MK) w]
 puts $out [format "DIE_AREA := 0 0 %.3f %.3f" $die_width $die_height]
-puts $out [format "CORE_AREA := %.3f %.3f %.3f %.3f" $margin_x $margin_y \
-  [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+puts $out [format "CORE_AREA := %.3f %.3f %.3f %.3f" $margin $margin \
+  [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 puts $out [format "OUTLINE_CELL_AREA := %.3f" $cell_area]
 puts $out [format "OUTLINE_MACRO_AREA := %.3f" $macro_area]
 close $out

@@ -91,10 +91,17 @@ load_ff = 10.0
 figure = "bench_write_burst_cycles"
 max = 17.0
 
+# NAK recovery, the largest of every run that injects a NAK
 [[goal]]
-figure = "bench_max_nak_recovery_cycles"
+figure = "bench_nak_recovery_cycles"
 max = 16.0
 
 [[goal]]
 figure = "ir_drop_mv"
 max = 19.0
+
+# Outline at RTL freeze: 52% starting utilization of the frozen netlist gives a die of 217.08 x 136.08 um
+# (29,540 um2); the bound leaves room to snap each edge to the 0.256 um period of the reserved tracks
+[[goal]]
+figure = "die_area_um2"
+max = 29650.0
