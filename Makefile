@@ -143,12 +143,12 @@ final: route
 	$(call stage,final,$(FINAL_INPUTS),$(BASE_DONT_USE),\
 		$(ORFS_PLACE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
-# Picture of the routed layout, from the GDS, with the platform's layer colours; the signal layers only,
-# since the M8 and M9 mesh hides everything below it
+# Picture of the routed layout, from the GDS: the signal layers as a grey ground, the M8 and M9 straps,
+# the macros, the keep-out and the pin edges
 .PHONY: layout-picture handoff handoff-bad-case
 layout-picture:
-	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-		runs/layout.png 1200 760 --layers M2,M3,M4,M5,M6,M7,BOUNDARY
+	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/6_final.gds $(RESULTS)/6_final.def runs/layout.png 1200 760 \
+		--lef $(foreach macro,fakeram7_256x34 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
 # Hand-off views from the final results, without rerunning the flow
 HANDOFF_ODB ?= $(RESULTS)/6_final.odb

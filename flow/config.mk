@@ -61,6 +61,11 @@ export PRE_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/before_detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_report.tcl
 export TNS_END_PERCENT  = 100
 
+# Repair slew to 80% of the Liberty limit, because extraction gave up to 11% more slew than the
+# placement estimate on the long repair-buffer nets of full_pass_3 (356 ps against 320)
+export SLEW_MARGIN      = 20
+export CAP_MARGIN       = 10
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

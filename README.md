@@ -14,9 +14,11 @@ signal inputs, and every fourth M6 and M7 track reserved).
 
 ![Routed layout of elvan_d2d](runs/layout.png)
 
-The picture shows the routed layout of run `full_pass_3` (M2 to M7 only):
-the reorder window's two macro pairs center-west, the replay buffer's two
-pairs center-east, and the TSV keep-out, empty, in the southeast corner.
+The picture shows the routed layout of run `full_pass_3`: the signal layers M2
+to M7 in grey, the M8 straps in blue and the M9 straps in red, the reorder
+window's two macro pairs center-west and the replay buffer's two pairs
+center-east in amber, the TSV keep-out hatched in the southeast corner, and the
+pin edges in green (west, north, and the south span west of the keep-out).
 
 **The design is not signed off.** The third full pass (`full_pass_3`,
 `runs/06_third_full_pass.rst`) took the frozen RTL of commit `8b330eb` with
