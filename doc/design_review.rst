@@ -192,3 +192,40 @@ to fail on a copy of the RTL with the guarding logic removed.
        and SKIP flits pass meanwhile.
      - bench run ``rready_hold``, phases ``write_after_read`` and
        ``locked_bursts_stall``: pass
+
+A change made after the RTL freeze, for a failure that a sign-off run showed,
+is kept in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 34 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - In the sign-off timing of ``full_pass_3`` (func, SS), ``m_axi_wready``
+       reaches the enables of the W queue's entry clock gates through the
+       queue's bypass and through the WLAST handshake in the burst count that
+       gates W data. The gates' clock pins sit 180 ps ahead of the mean
+       register arrival that the 400 ps port budget counts from, and 55
+       endpoints miss setup by up to 39.3 ps. Nine more, up to 5.6 ps short,
+       run from the burst table through the zero-strobe beat decision into
+       the queue's entry data.
+     - high
+     - A two-place register slice stands between the W queue and the
+       ``m_axi_w`` port, and ``m_axi_wready`` and the WLAST handshake reach
+       only flops. The burst count that lets data into the slice counts last
+       beats as they enter it, the address limit of four bursts uses its
+       registered count, and each zero-strobe beat of cleanup is pushed from
+       a register. Credits are still returned at the port handshake, so the
+       queue and slice never hold more than the 48 credited beats. The W
+       credit loop becomes 25 to 43 cycles, so the queue grows to 56 once
+       closure adds more than two receive registers. The AW and AR queues keep
+       their bypass, because ``m_axi_arready`` and ``m_axi_awready`` reach
+       their clock gates with +16.5 ps and +74.3 ps at the same corner.
+     - bench runs ``workload`` (17.00 cycles a burst, credit loop 42 cycles),
+       ``slow_credits`` and ``link_failure``: pass; the sign-off timing of the
+       next full pass

@@ -144,7 +144,7 @@ and B skid buffers. This rule keeps the two dies free of deadlock.
 
 Full write rate (a 16-beat burst every 17 cycles) needs the partner to return
 W credits within 51 cycles of the beat that used them. A copy of this block
-returns them in 24 to 42 cycles. A partner whose credit return takes T cycles
+returns them in 25 to 43 cycles. A partner whose credit return takes T cycles
 gets at most 48 beats every T cycles, so one that returns credits only with its
 ACKs at the 240-cycle bound gets 48 beats every 240 cycles.
 
@@ -216,9 +216,11 @@ a beat come from the WSTRB flit that covers it, and every strobe is set for a
 beat that no WSTRB flit covers. The port takes read data at one beat per cycle
 and write responses at one every two cycles.
 
-When the link goes down, beats still queued for a burst whose address has been
-presented are discarded, and the burst is completed with beats of zero data
-and zero strobes, WLAST on the last. Requests that have not been presented are
+When the link goes down, the beat presented on ``m_axi_w`` and up to two
+beats already behind it in the port's registers are issued with their data.
+Beats still queued for a burst whose address has been presented are
+discarded, and the burst is completed with beats of zero data and zero
+strobes, WLAST on the last. Requests that have not been presented are
 discarded. The port takes and discards the responses of the transactions that
 it has issued.
 

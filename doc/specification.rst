@@ -35,8 +35,9 @@ Units
        outstanding writes, R and B return, error responses for cleanup
      - core
    * - ``axi_master_port``
-     - AW, W and AR issue from the dispatch queues, R and B skid buffers,
-       zero-strobe completion of open write bursts during cleanup
+     - AW, W and AR issue from the dispatch queues, W register slice, R and
+       B skid buffers, zero-strobe completion of open write bursts during
+       cleanup
      - core
    * - ``input_buffer``
      - registers behind the AXI4 valid and data inputs, with a registered
@@ -560,7 +561,10 @@ or W_LAST flit costs one W credit. WSTRB, R and B flits cost none. The
 receiver returns a credit when its dispatch queue frees the entry, by counting
 it into the cumulative PB field. An entry is freed by the handshake of its
 request at the ``m_axi_`` port, because the output register of each queue is
-one of its places. The window head therefore never waits for a
+one of its places. W beats pass from their queue through a two-place register
+slice whose output register drives the ``m_axi_w`` port. A W credit is
+returned only at the port handshake, so the queue and the slice hold at most
+48 credited beats in 50 places. The window head therefore never waits for a
 request queue. R and B flits may hold the head while their skid buffer is
 full, because an AXI master must accept responses without waiting on other
 transfers.
@@ -720,7 +724,9 @@ ports then clean up:
   already returned. Responses that crossed the link before it went down are
   returned as they came, including a response flit that the window released
   in the last cycle of link up.
-* Open master-port write bursts complete with zero strobes and WLAST. Requests
+* Open master-port write bursts complete with zero strobes and WLAST. The beat
+  at the port and up to two beats behind it (in the slice's second place and
+  the queue's output register) are issued with their data first. Requests
   in the dispatch queues that have not been issued are discarded. Responses to
   transactions issued before the link went down are accepted and discarded.
 
@@ -807,12 +813,14 @@ the limit of 16, which leaves 5 cycles for registers that timing closure may
 add.
 
 The W credit loop between two copies of this block is the partner's transmit
-pipeline (3 cycles), this receive pipeline to dispatch (9 to 10), the slave's
-acceptance (1), the credit's wait for a slot (1 when the return path is idle,
-at most 16), this transmit pipeline (3) and the partner's receive pipeline to
-its credit counter (7 to 8). That is 24 to 42 cycles, below the 48 W credits,
-which cover 51 cycles of full-rate writes (48 x 17/16). Each receive register
-that closure adds costs 2 cycles of this margin.
+pipeline (3 cycles), this receive pipeline to dispatch (9 to 10), the W
+register slice at the master port (1), the slave's acceptance (1), the
+credit's wait for a slot (1 when the return path is idle, at most 16), this
+transmit pipeline (3) and the partner's receive pipeline to its credit counter
+(7 to 8). That is 25 to 43 cycles, below the 48 W credits, which cover 51
+cycles of full-rate writes (48 x 17/16). Each receive register that closure
+adds costs 2 cycles of this margin, so two can be added before the loop
+reaches 48 cycles.
 
 Memories
 --------

@@ -142,76 +142,85 @@ module axi_master_port (
     strobe_shift <= strobe_flit ? rx_payload : {16'd0, strobe_shift[127:16]};
   end
 
-  // Track presented bursts for write data order and cleanup
-  logic       aw_waiting;
-  logic       w_waiting;
-  logic       aw_new;
-  logic       w_new;
-  logic       w_last_handshake;
-  logic [7:0] burst_len [BURSTS];
-  logic [2:0] burst_tail;
-  logic [2:0] burst_present;
-  logic [2:0] burst_count;
-  logic [2:0] burst_count_next;
-  logic [7:0] beats_presented;
-  logic       aw_allow;
-  logic       w_allow;
+  // Track bursts for write data order and cleanup
+  logic         aw_waiting;
+  logic         aw_new;
+  logic         w_queue_valid;
+  logic [144:0] w_queue_data;
+  logic         w_slice_ready;
+  logic         w_pass;
+  logic         w_last_pass;
+  logic         w_last_handshake;
+  logic [7:0]   burst_len [BURSTS];
+  logic [1:0]   burst_tail;
+  logic [1:0]   burst_passed;
+  logic [2:0]   burst_count;
+  logic [2:0]   burst_count_next;
+  logic [2:0]   bursts_at_port;
+  logic [7:0]   beats_passed;
+  logic         aw_allow;
+  logic         w_allow;
 
   assign aw_new = m_axi_awvalid & !aw_waiting;
-  assign w_new = m_axi_wvalid & !w_waiting;
+  assign w_pass = w_queue_valid & w_slice_ready;
+  assign w_last_pass = w_pass & w_queue_data[144];
   assign w_last_handshake = m_axi_wvalid & m_axi_wready & m_axi_wlast;
-  assign burst_count_next = burst_count + 3'(aw_new) - 3'(w_last_handshake);
+  assign burst_count_next = burst_count + 3'(aw_new) - 3'(w_last_pass);
 
-  // Present write data only behind its address, and hold addresses when four bursts are open
-  assign aw_allow = (burst_count_next < 3'(BURSTS));
+  // Let write data into the slice only behind its address, and hold addresses while four bursts
+  // are open at the port. Both limits use registered terms only, to keep m_axi_wready off the
+  // queues. An address can therefore wait one cycle longer after a WLAST handshake.
+  assign aw_allow = ((bursts_at_port + 3'(aw_new)) < 3'(BURSTS));
   assign w_allow = (burst_count_next != 3'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aw_waiting <= 1'b0;
-      w_waiting <= 1'b0;
       burst_tail <= '0;
-      burst_present <= '0;
+      burst_passed <= '0;
       burst_count <= '0;
-      beats_presented <= '0;
+      bursts_at_port <= '0;
+      beats_passed <= '0;
     end else begin
       aw_waiting <= m_axi_awvalid & !m_axi_awready;
-      w_waiting <= m_axi_wvalid & !m_axi_wready;
-      burst_tail <= burst_tail + 3'(aw_new);
+      burst_tail <= burst_tail + 2'(aw_new);
       burst_count <= burst_count_next;
-      if (w_new) begin
-        burst_present <= burst_present + 3'(m_axi_wlast);
-        beats_presented <= m_axi_wlast ? 8'd0 : beats_presented + 8'd1;
+      bursts_at_port <= bursts_at_port + 3'(aw_new) - 3'(w_last_handshake);
+      if (w_pass) begin
+        burst_passed <= burst_passed + 2'(w_queue_data[144]);
+        beats_passed <= w_queue_data[144] ? 8'd0 : beats_passed + 8'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (aw_new) begin
-      burst_len[burst_tail[1:0]] <= m_axi_awlen;
+      burst_len[burst_tail] <= m_axi_awlen;
     end
   end
 
   // Complete open bursts with zero-strobe beats, one at a time
+  logic w_empty;
   logic w_generate;
   logic w_generate_last;
-  logic w_generate_busy;
 
-  assign w_generate = !forward & (burst_present != burst_tail) & !w_generate_busy;
-  assign w_generate_last = (beats_presented == burst_len[burst_present[1:0]]);
-
+  // Decide each beat once every earlier beat has left the queue, and push it from a register
+  // a cycle later, so that the burst table stays off the queue's write enables
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      w_generate_busy <= 1'b0;
+      w_generate <= 1'b0;
     end else begin
-      w_generate_busy <= w_generate | (w_generate_busy & !w_new);
+      w_generate <= !forward & (burst_count != 3'd0) & w_empty & !w_generate;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    w_generate_last <= (beats_passed == burst_len[burst_passed]);
   end
 
   // Request dispatch queues
   logic aw_empty;
   logic ar_empty;
-  logic w_empty;
 
   dispatch_queue #(
     .WIDTH(81),
@@ -262,12 +271,52 @@ module axi_master_port (
     .push       (w_beat | w_generate),
     .push_data  (w_generate ? {w_generate_last, 144'd0} : {rx_type == TYPE_W_LAST, beat_strobe, rx_payload}),
     .out_allow  (w_allow),
-    .out_valid  (m_axi_wvalid),
-    .out_data   ({m_axi_wlast, m_axi_wstrb, m_axi_wdata}),
-    .out_ready  (m_axi_wready),
+    .out_valid  (w_queue_valid),
+    .out_data   (w_queue_data),
+    .out_ready  (w_slice_ready),
     .not_full   (),
     .empty      (w_empty)
   );
+
+  // W register slice
+  logic         w_skid_valid;
+  logic [144:0] w_skid_data;
+  logic         w_out_free;
+  logic         w_skid_clk;
+
+  assign w_slice_ready = !w_skid_valid;
+  assign w_out_free = !m_axi_wvalid | m_axi_wready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axi_wvalid <= 1'b0;
+      w_skid_valid <= 1'b0;
+    end else begin
+      m_axi_wvalid <= !w_out_free | w_skid_valid | w_pass;
+      w_skid_valid <= !w_out_free & (w_skid_valid | w_pass);
+    end
+  end
+
+  // Load the port register through its D input and not a clock gate, because its enable
+  // comes from m_axi_wready
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      {m_axi_wlast, m_axi_wstrb, m_axi_wdata} <= '0;
+    end else if (w_out_free) begin
+      {m_axi_wlast, m_axi_wstrb, m_axi_wdata} <= w_skid_valid ? w_skid_data : w_queue_data;
+    end
+  end
+
+  clock_gate u_w_skid_gate (
+    .clk        (clk),
+    .enable     (w_pass),
+    .test_enable(test_enable),
+    .gated_clk  (w_skid_clk)
+  );
+
+  always_ff @(posedge w_skid_clk) begin
+    w_skid_data <= w_queue_data;
+  end
 
   // Return credits as entries leave
   logic aw_handshake;
@@ -496,7 +545,7 @@ module axi_master_port (
   logic idle;
 
   assign idle = !m_axi_awvalid & !m_axi_arvalid & !m_axi_wvalid & aw_empty & ar_empty & w_empty
-              & (burst_count == 3'd0) & !w_generate_busy & !aw_handshake & !ar_handshake
+              & (burst_count == 3'd0) & !aw_handshake & !ar_handshake
               & (writes_open == 6'd0) & (reads_open == 6'd0);
 
   always_ff @(posedge clk) begin

@@ -77,6 +77,14 @@ bypass (`store_write` waits for the pop), 39 ps short; the global-route
 timing of `full_pass_2` a 14-gate sequence computation behind a long wire
 from the master port's R type register to `u_arbiter.tx_next_seq`.
 
+Changes after the freeze: the master port passes W beats through a
+two-place register slice between the W queue and the `m_axi_w` port, and
+counts bursts and pushes cleanup beats from registers, so that `m_axi_wready`
+reaches only flops. The reason is the setup class of `full_pass_3` from
+`m_axi_wready` into the W queue clock-gate enables. The W credit loop becomes
+25 to 43 cycles, and the workload run measures 42. No full pass has run on
+the change yet.
+
 ## What is closed and what is open
 
 Closed:
