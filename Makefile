@@ -211,6 +211,64 @@ handoff-bad-case:
 	$(call bad_case,check_abstract_tracks.tcl,HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) ABSTRACT_LEF=$(BAD_CASES)/elvan_d2d.lef,\
 		$(BAD_CASES)/check_abstract_tracks.log,"M6 track 4 ")
 
+# Checks of the hand-off views against the routed database and the chip's placement rules, each with its bad case
+HANDOFF_CHECKS_DIR ?= $(CURDIR)/build/handoff_checks
+HANDOFF_CHECK_FILES = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) MODEL_CHECK_DIR=$(HANDOFF_CHECKS_DIR)
+
+.PHONY: handoff-checks handoff-pins handoff-pins-bad-case handoff-copies handoff-copies-bad-case \
+	handoff-model-timing handoff-model-timing-bad-case
+
+handoff-checks:
+	@failed=""; for check in handoff-pins handoff-pins-bad-case handoff-copies handoff-copies-bad-case \
+		handoff-model-timing handoff-model-timing-bad-case; do \
+		echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff checks failed:$$failed"; exit 1; else echo "handoff checks: all passed"; fi
+
+handoff-pins:
+	$(ORFS_PLACE) $(HANDOFF_CHECK_FILES) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_abstract_pins.py \
+		RUN_LOG_NAME_STEM=check_abstract_pins
+
+# One M5 pin moved a track east and the height raised by 0.4 um
+handoff-pins-bad-case:
+	@mkdir -p $(BAD_CASES)
+	$(PYTHON_EXE) tests/cases/spoil_abstract_pins.py $(HANDOFF_DIR)/elvan_d2d.lef $(BAD_CASES)/elvan_d2d_pins.lef
+	$(call bad_case,check_abstract_pins.py,$(HANDOFF_CHECK_FILES) ABSTRACT_LEF=$(BAD_CASES)/elvan_d2d_pins.lef,\
+		$(BAD_CASES)/check_abstract_pins.log,"size: abstract" "pin shapes: 1 pins differ from the database")
+
+handoff-copies:
+	$(ORFS_PLACE) $(HANDOFF_CHECK_FILES) ABSTRACT_LEF=$(HANDOFF_DIR)/elvan_d2d.lef \
+		run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_top_copies.tcl RUN_LOG_NAME_STEM=check_top_copies
+
+# One M5 pin 0.004 um off its track and one reserved M7 track moved half a track, both wrong in R0
+handoff-copies-bad-case:
+	@mkdir -p $(BAD_CASES)
+	$(PYTHON_EXE) tests/cases/spoil_copies.py $(HANDOFF_DIR)/elvan_d2d.lef $(BAD_CASES)/elvan_d2d_copies.lef
+	$(call bad_case,check_top_copies.tcl,$(HANDOFF_CHECK_FILES) ABSTRACT_LEF=$(BAD_CASES)/elvan_d2d_copies.lef,\
+		$(BAD_CASES)/check_top_copies.log,"R0 copy has 1 of [0-9]* reserved M7" "R0 copy has 1 of [0-9]* M5 pins")
+
+# Each corner in sessions of its own: the block's port slacks first, then a top through the model
+handoff-model-timing:
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+		$(ORFS_PLACE) $(HANDOFF_CHECK_FILES) HANDOFF_CORNER=$$corner MODEL_CHECK_SIDE=block \
+			run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_model_timing.tcl RUN_LOG_NAME_STEM=model_timing_block_$$corner \
+			|| exit 1; \
+		$(ORFS_PLACE) $(HANDOFF_CHECK_FILES) HANDOFF_CORNER=$$corner MODEL_CHECK_SIDE=model \
+			run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_model_timing.tcl RUN_LOG_NAME_STEM=model_timing_top_$$corner \
+			|| status=1; \
+	done; exit $$status
+
+# The slow model with the clock-to-output of tx_lane[0] made 60 ps faster; reuses the block's slow slacks
+handoff-model-timing-bad-case:
+	@mkdir -p $(BAD_CASES)
+	@test -s $(HANDOFF_CHECKS_DIR)/block_ports_slow.txt || $(ORFS_PLACE) $(HANDOFF_CHECK_FILES) HANDOFF_CORNER=slow \
+		MODEL_CHECK_SIDE=block run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/check_model_timing.tcl \
+		RUN_LOG_NAME_STEM=model_timing_block_slow
+	$(PYTHON_EXE) tests/cases/spoil_model.py $(HANDOFF_DIR)/elvan_d2d_slow.lib $(BAD_CASES)/elvan_d2d_slow.lib \
+		'tx_lane[0]' -60
+	$(call bad_case,check_model_timing.tcl,$(HANDOFF_CHECK_FILES) HANDOFF_CORNER=slow MODEL_CHECK_SIDE=model \
+		MODEL_LIB=$(BAD_CASES)/elvan_d2d_slow.lib,$(BAD_CASES)/check_model_timing.log,"tx_lane\[0\] setup")
+
 model:
 	model/run.sh
 
