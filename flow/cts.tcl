@@ -8,7 +8,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Estimate clock wires on M5: the platform's clock default of 51 ohm/um is nearly three times M5's
+# Estimate clock wires on M5: the platform's clock default of 51 ohm/um is nearly three times M5's. Against
+# the extracted third full pass, M5 also gave the smallest spread of register arrival errors. A uniformly
+# higher value matched that pass's skew but put the error on the M6 and M7 trunks instead.
 set_wire_rc -clock -layer M5
 
 # Keep inverted clock branches next to their registers
@@ -19,6 +21,16 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none 
   -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   {*}$::env(CTS_EXTRA_ARGS)
+
+# Split clock wires longer than 50 um. Each W queue entry's gated tree spans the whole queue, and in the
+# third full pass its leaf wires were routed up to 150 um long, with 117 ps of slew at the register pins
+# that the placement estimate does not show. Keep SLVT out of the tree, since mixed thresholds move skew
+# between corners.
+set slvt_cells [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $slvt_cells
+repair_clock_nets -max_wire_length 50
+unset_dont_use $slvt_cells
+set_dont_use $::env(DONT_USE_CELLS)
 
 # Pull receive-clock buffers that landed outside the receive region back into it
 proc clock_cells {root_net} {

@@ -9,6 +9,8 @@ package d2d_partner_pkg;
   localparam int RUN_FLITS = 64;
   localparam int READ_LATENCY = 6;
   localparam int WRITE_LATENCY = 4;
+  localparam int SKIP_URGENT_EXTRA = 192;
+  localparam int PB_REFRESH_CYCLES = 256;
 
   localparam int STATE_OFF = 0;
   localparam int STATE_TRAIN = 1;
@@ -79,6 +81,9 @@ package d2d_partner_pkg;
     int         marker_step;
     int         marker_lane;
     int         since_skip;
+    int         since_pb;
+    bit         slot_was_skip;
+    int         run_skip_at;
     bit         locked;
     int         locked_cycles;
     int         rr_next;
@@ -284,7 +289,7 @@ package d2d_partner_pkg;
       retry_count = 0;
       run_left = 0;
       marker_step = 0;
-      since_skip = 0;
+      since_pb = 0;
       garbage_slots = 0;
       locked = 0;
       locked_cycles = 0;
@@ -305,6 +310,7 @@ package d2d_partner_pkg;
     function void full_reset();
       state = STATE_OFF;
       partner_up = 0;
+      since_skip = 0;
       train_count = 15;
       train_blocks = 0;
       rx_aligned = 0;
@@ -342,6 +348,7 @@ package d2d_partner_pkg;
       partner_up = 0;
       $display("[%0.1f ns] partner: link down (%s)", $realtime, reason);
       state = STATE_TRAIN;
+      since_skip = 0;
       train_count = 15;
       train_blocks = 0;
       rx_aligned = 0;
@@ -406,7 +413,7 @@ package d2d_partner_pkg;
     endfunction
 
     function bit pb_owed(bit [127:0] pb);
-      return nak_first_q.size() > 0 || owe_resend || pb[127:119] != pb_sent_ack[8:0] || pb[118:110] != pb_sent_release[8:0] ||
+      return nak_first_q.size() > 0 || owe_resend || since_pb >= PB_REFRESH_CYCLES || pb[127:119] != pb_sent_ack[8:0] || pb[118:110] != pb_sent_release[8:0] ||
              aw_freed != pb_sent_aw || ar_freed != pb_sent_ar || w_freed != pb_sent_w;
     endfunction
 
@@ -417,6 +424,9 @@ package d2d_partner_pkg;
       pb_sent_ar = ar_freed;
       pb_sent_w = w_freed;
       owe_resend = 0;
+      if (since_pb >= PB_REFRESH_CYCLES)
+        partner_pb_refreshes++;
+      since_pb = 0;
       // Only a CTRL flit carries a NAK, so a pending one stays owed across other carriers
       if (nak_first_q.size() == 0)
         owed_cycles = 0;
@@ -462,7 +472,6 @@ package d2d_partner_pkg;
       end
       tx_next++;
       partner_tx_next = int'(tx_next);
-      since_skip++;
     endfunction
 
     function void unsequenced_flit(bit [3:0] type_code, bit [127:0] payload, output bit [179:0] word,
@@ -473,13 +482,32 @@ package d2d_partner_pkg;
       meta.flit = 1;
       meta.type_code = type_code;
       meta.seq = tx_next;
-      since_skip++;
     endfunction
 
     function void pattern_slot(bit [19:0] pattern, output bit [179:0] word, output slot_meta_t meta);
       word = pattern_lanes(pattern);
       meta = '0;
       meta.pattern = 1;
+    endfunction
+
+    function void skip_slot(bit in_stream, output bit [179:0] word, output slot_meta_t meta);
+      pattern_slot(pattern_word(CODE_SKIP, 4'h0, 4'h0), word, meta);
+      slot_was_skip = 1;
+      since_skip = 0;
+      if (in_stream)
+        partner_stream_skips++;
+
+      // A SKIP flit with two bad lanes is still a pattern flit
+      if (spoil_skip_flits > 0) begin
+        for (int p = 0; p < 9; p++)
+          if (spoil_skip_lanes[p])
+            word[20*p +: 20] ^= 20'h80100;
+        spoil_skip_flits--;
+      end
+    endfunction
+
+    function bit skip_overdue();
+      return since_skip >= partner_skip_interval + SKIP_URGENT_EXTRA;
     endfunction
 
     function void ctrl_flit(output bit [179:0] word, output slot_meta_t meta);
@@ -719,6 +747,13 @@ package d2d_partner_pkg;
         end
       end
 
+      // An overdue SKIP goes ahead of replays and pattern streams. It waits for the end of a marker
+      // sequence with its two IDLE flits and for the start of a block within a TRAIN run.
+      if (skip_overdue() && !locked && marker_step == 0 && run_left % 16 == 0) begin
+        skip_slot(run_left > 0 || rec_state == REC_WAIT_RUN || rec_state == REC_REQUEST, word, meta);
+        return;
+      end
+
       // Pattern flits of recovery and restripe
       if (marker_step > 0) begin
         if (marker_step >= 3) begin
@@ -742,6 +777,13 @@ package d2d_partner_pkg;
         end
         return;
       end
+      // Put a SKIP at every block start inside a TRAIN run when the test asks for it
+      if (partner_run_skips && run_left > 0 && run_left < RUN_FLITS && run_left % 16 == 0 && run_skip_at != run_left) begin
+        run_skip_at = run_left;
+        skip_slot(1, word, meta);
+        return;
+      end
+
       // The second and fourth blocks of a TRAIN run go out complemented
       if (run_left > 0) begin
         bit [19:0] train = pattern_word(CODE_TRAIN, {1'b1, rx_aligned, 2'b00}, 4'((run_left - 1) % 16));
@@ -778,7 +820,6 @@ package d2d_partner_pkg;
         meta.type_code = replay_store[twice_seq][147:144];
         meta.seq = twice_seq;
         partner_twice_sent++;
-        since_skip++;
         return;
       end
 
@@ -805,7 +846,6 @@ package d2d_partner_pkg;
         if (replay_ptr == replay_end)
           replay_on = 0;
         replay_ptr++;
-        since_skip++;
         if (garbage_after_replay > 0) begin
           garbage_slots = garbage_after_replay;
           garbage_after_replay = 0;
@@ -833,20 +873,12 @@ package d2d_partner_pkg;
       end
 
       // Forced CTRL and due SKIP
-      if (!locked && owed_cycles >= 16) begin
+      if (!locked && owed_cycles >= 16 && !partner_hold_ctrl) begin
         ctrl_flit(word, meta);
         return;
       end
       if (!locked && since_skip >= partner_skip_interval) begin
-        pattern_slot(pattern_word(CODE_SKIP, 4'h0, 4'h0), word, meta);
-        since_skip = 0;
-        // A SKIP flit with two bad lanes is still a pattern flit
-        if (spoil_skip_flits > 0) begin
-          for (int p = 0; p < 9; p++)
-            if (spoil_skip_lanes[p])
-              word[20*p +: 20] ^= 20'h80100;
-          spoil_skip_flits--;
-        end
+        skip_slot(0, word, meta);
         return;
       end
 
@@ -898,7 +930,7 @@ package d2d_partner_pkg;
         return;
       end
 
-      if (pb_owed(pb)) begin
+      if (pb_owed(pb) && !partner_hold_ctrl) begin
         ctrl_flit(word, meta);
         return;
       end
@@ -908,23 +940,34 @@ package d2d_partner_pkg;
     function void tx_slot(output bit [179:0] word, output slot_meta_t meta);
       word = '0;
       meta = '0;
+      slot_was_skip = 0;
       case (state)
         STATE_TRAIN: begin
-          pattern_slot(pattern_word(CODE_TRAIN, {1'b0, rx_aligned, 2'b00}, 4'(train_count)), word, meta);
-          if (train_count == 0) begin
-            train_count = 15;
-            train_blocks++;
-            if ((rx_aligned && peer_aligned_seen && !partner_rogue) || (partner_rogue && train_blocks >= 4))
-              enter_up();
-          end else
-            train_count--;
+          // Put an overdue SKIP between two TRAIN blocks
+          if (skip_overdue() && train_count == 15)
+            skip_slot(1, word, meta);
+          else begin
+            pattern_slot(pattern_word(CODE_TRAIN, {1'b0, rx_aligned, 2'b00}, 4'(train_count)), word, meta);
+            if (train_count == 0) begin
+              train_count = 15;
+              train_blocks++;
+              if ((rx_aligned && peer_aligned_seen && !partner_rogue) || (partner_rogue && train_blocks >= 4))
+                enter_up();
+            end else
+              train_count--;
+          end
         end
         STATE_UP: begin
+          since_pb++;
           up_slot(word, meta);
           train_count = (train_count == 0) ? 15 : train_count - 1;
         end
         default: ;
       endcase
+
+      // Count every slot but a SKIP, pattern flits included
+      if (state != STATE_OFF && !slot_was_skip)
+        since_skip++;
     endfunction
 
     // Corrupt the next first transmission of a requested type
@@ -1267,10 +1310,16 @@ package d2d_partner_pkg;
 
     function void evaluate_run();
       int failing = -1;
+      int failing_count = 0;
       for (int p = 0; p < 9; p++)
-        if (p != rx_spare && rec_mismatch[p] * 4 > rec_words)
+        if (p != rx_spare && rec_mismatch[p] * 4 > rec_words) begin
           failing = p;
-      if (failing < 0) begin
+          failing_count++;
+        end
+      if (failing_count > 1) begin
+        partner_two_lane_downs++;
+        link_down($sformatf("%0d failing lanes in one TRAIN run", failing_count));
+      end else if (failing < 0) begin
         rec_state = REC_NONE;
         consecutive_fail = 0;
         fails_since_ack = 0;
@@ -1290,6 +1339,10 @@ package d2d_partner_pkg;
       bit [7:0]  code = plain[19:12];
       bit [3:0]  arg = plain[11:8];
       bit [3:0]  count = plain[7:4];
+
+      // Drop SKIP flits before the link logic, so that one inside a TRAIN run does not end it
+      if (code == CODE_SKIP)
+        return;
 
       // A full TRAIN block without the link-up bit after data means the DUT took its link down
       if (code == CODE_TRAIN && !arg[3]) begin
@@ -1336,6 +1389,7 @@ package d2d_partner_pkg;
           if (state == STATE_UP && run_left == 0 && marker_step == 0 && !partner_freeze &&
               cycle - run_end_cycle >= 64) begin
             run_left = RUN_FLITS;
+            run_skip_at = RUN_FLITS;
             partner_runs_sent++;
             $display("[%0.1f ns] partner: RECOVER received, sending a TRAIN run", $realtime);
           end
@@ -1511,7 +1565,7 @@ package d2d_partner_pkg;
         bit [19:0] plain = plain_word(word);
         int        wire_lane = tx_stuck_wire >= 0 ? tx_stuck_wire / 20 : -1;
         for (int p = 0; p < 9; p++)
-          if (p != tx_stuck_lane && p != wire_lane && lanes[20*p +: 20] != word)
+          if (p != tx_stuck_lane && p != tx_stuck_lane2 && p != wire_lane && lanes[20*p +: 20] != word)
             bench_error($sformatf("DUT pattern flit %h carries %h on lane %0d", word, lanes[20*p +: 20], p));
         tx_pattern_flits++;
         pattern_since_nak = 1;
@@ -1524,6 +1578,8 @@ package d2d_partner_pkg;
           meas_skip_gap();
         if (plain[19:12] == CODE_RECOVER)
           tx_recover_flits++;
+        if (plain[19:12] == CODE_RESTRIPE && plain[7:4] == 4'hF)
+          tx_restripe_requests++;
         if (meas_in_burst)
           meas_burst_broken = 1;
         if (plain[19:12] == CODE_TRAIN && plain[11:10] != 2'b00)
@@ -1548,7 +1604,7 @@ package d2d_partner_pkg;
         return;
       end
       // The spare lane carries a TRAIN word with count 0 and the sender's current flags
-      if (meas_spare != tx_stuck_lane && (tx_stuck_wire < 0 || tx_stuck_wire / 20 != meas_spare) &&
+      if (meas_spare != tx_stuck_lane && meas_spare != tx_stuck_lane2 && (tx_stuck_wire < 0 || tx_stuck_wire / 20 != meas_spare) &&
           (lanes[20*meas_spare + 12 +: 8] != CODE_TRAIN || lanes[20*meas_spare +: 4] != 4'hA ||
            lanes[20*meas_spare + 4 +: 4] != 4'h0 || lanes[20*meas_spare + 8 +: 2] != 2'b00))
         bench_error($sformatf("spare lane %0d carries %h, not a TRAIN word with count 0", meas_spare,
@@ -1872,6 +1928,8 @@ package d2d_partner_pkg;
         pin_time = $realtime - core_period_ns;
         if (tx_stuck_lane >= 0)
           lanes[20*tx_stuck_lane +: 20] = {20{tx_stuck_value}};
+        if (tx_stuck_lane2 >= 0)
+          lanes[20*tx_stuck_lane2 +: 20] = {20{!tx_stuck_value}};
         if (tx_stuck_wire >= 0)
           lanes[tx_stuck_wire] = 1'b0;
 

@@ -566,6 +566,7 @@ package d2d_tests_pkg;
       send_flits_twice();
       lose_last_ctrl();
       lose_credit_ctrl();
+      lose_partner_credit_ctrl();
       check(partner_link_downs == 0 && link_drops == 0, "the link went down after a lost CTRL flit");
       nak_merges();
       failures_during_ack_walk();
@@ -692,6 +693,43 @@ package d2d_tests_pkg;
       partner_replay_timeout = 300;
     endtask
 
+    // Gather the partner's AR credit returns into one CTRL flit and lose it, with the reads held
+    // at the far end. Only the partner's PB refresh after 256 cycles returns the credits for
+    // the ninth read, well before the DUT's replay timer of 1024 cycles would.
+    task lose_partner_credit_ctrl();
+      int ar_before = tx_ar_flits;
+      int lost_before = injected_rx_unseq;
+      int refreshes_before = partner_pb_refreshes;
+      int timer_before;
+      int lost_at;
+      reg_write(REG_REPLAY_TIMEOUT, 1024);
+      reg_value(REG_TIMER_REPLAYS, timer_before);
+      partner_hold_reads = 1;
+      partner_hold_ctrl = 1;
+      note("holding the partner's CTRL flits while eight AR flits cross");
+      for (int i = 0; i < 9; i++)
+        local_read(8'(53), 48'h0016_3000_0000 + 48'(i) * 48'h100, 1, 3'd4);
+      `WAIT_UNTIL(tx_ar_flits >= ar_before + 8, 1000, "eight AR flits from the DUT")
+      cycles(40);
+      check(tx_ar_flits == ar_before + 8, "the DUT sent a ninth AR flit without an AR credit");
+
+      // Release the owed CTRL flit and corrupt it on its way to the DUT
+      corrupt_partner_ctrl = 1;
+      partner_hold_ctrl = 0;
+      `WAIT_UNTIL(injected_rx_unseq > lost_before, 100, "the partner's CTRL flit with the AR credits")
+      corrupt_partner_ctrl = 0;
+      lost_at = cycle_count;
+      note("lost the partner's CTRL flit that returns eight AR credits");
+      cycles(200);
+      check(tx_ar_flits == ar_before + 8, "the ninth AR flit left before the partner's PB refresh");
+      `WAIT_UNTIL(tx_ar_flits >= ar_before + 9, 150, "the ninth AR flit after the partner's PB refresh")
+      note($sformatf("ninth AR flit sent %0d cycles after the lost CTRL flit", cycle_count - lost_at));
+      check(partner_pb_refreshes > refreshes_before, "the partner sent no PB after 256 quiet cycles");
+      partner_hold_reads = 0;
+      wait_idle(3000, "reads after the partner's PB refresh");
+      reg_expect(REG_TIMER_REPLAYS, 32'hFFFF_FFFF, timer_before, "TIMER_REPLAY_COUNT after the partner's PB refresh");
+    endtask
+
     // One lane stuck in mid-burst, in either or both directions
     task test_lane_stuck(bit towards_dut, bit from_dut);
       int rx_lane_index = towards_dut && from_dut ? 2 : 3;
@@ -761,7 +799,23 @@ package d2d_tests_pkg;
         check(partner_markers_sent == 1,
               $sformatf("%0d marker sequences after a spoiled last marker, expected 1", partner_markers_sent));
       wire_stuck(towards_dut, from_dut);
+      if (towards_dut && !from_dut)
+        wire_stuck_run_skips();
       print_nak_figure();
+    endtask
+
+    // Repeat the stuck wire towards the DUT with a SKIP flit at every block start inside the
+    // partner's TRAIN runs. The wire differs from the majority only in the complemented second
+    // and fourth blocks, so a receiver that ended its run at a SKIP would find no failing lane.
+    task wire_stuck_run_skips();
+      int skips_before = partner_stream_skips;
+      note("stuck wire again, with SKIP flits between the blocks of the partner's TRAIN runs");
+      partner_run_skips = 1;
+      wire_stuck(1, 0);
+      partner_run_skips = 0;
+      note($sformatf("%0d SKIP flits inside the partner's TRAIN runs", partner_stream_skips - skips_before));
+      check(partner_stream_skips - skips_before >= 3, "the partner's TRAIN run carried no SKIP flit between its blocks");
+      counters_expect(-1, -1, -1, -1, 0, "after a stuck wire with SKIP flits in the TRAIN runs");
     endtask
 
     // Reset the core with the lane still stuck. Training leaves the silent lane out, the link
@@ -943,6 +997,40 @@ package d2d_tests_pkg;
       reg_expect(REG_IRQ_STATUS, 32'h8, 32'h8, "IRQ_STATUS train error");
       check(vif.sb_irq == 1'b1, "sb_irq is low with the train error enabled");
       check(s_reads_accepted == reads_before, "the slave port accepted a read while training");
+    endtask
+
+    // Hold the DUT in DOWN for 12,000 cycles with the lane clock 500 ppm fast. The partner
+    // trains all that time, and only the SKIP flits between its TRAIN blocks keep the DUT's
+    // aligned lane FIFOs from gaining the six words that overflow them.
+    task skips_in_training();
+      bit [31:0] status;
+      int        skips_before;
+      real       ppm_before = rx_ppm;
+      wait_idle(6000, "traffic before the long training");
+      note("holding the DUT in DOWN with the lane clock 500 ppm fast");
+      rx_ppm = 500.0;
+      expect_link_stable = 0;
+      reg_write(REG_CTRL, 0);
+      `WAIT_UNTIL(!partner_up, 1000, "partner link down after link_enable was cleared")
+      cycles(100);
+      reg_write(REG_IRQ_STATUS, 32'h1F);
+      skips_before = partner_stream_skips;
+      cycles(12000);
+      reg_read(REG_STATUS, status);
+      note($sformatf("%0d SKIP flits between the partner's TRAIN blocks, STATUS %h", partner_stream_skips - skips_before,
+                     status));
+      check(partner_stream_skips - skips_before >= 20, "the partner sent too few SKIP flits between its TRAIN blocks");
+      check(status[1:0] == 0, "STATUS shows no state DOWN with link_enable clear");
+      check(status[2] == 1, "STATUS shows the receiver not aligned on the partner's TRAIN blocks");
+      check(status[8] == 0, "STATUS shows a train error with SKIP flits between the TRAIN blocks");
+      reg_expect(REG_IRQ_STATUS, 32'h8, 0, "IRQ_STATUS train error with SKIP flits between the TRAIN blocks");
+      reg_write(REG_CTRL, 1);
+      wait_link_up(3000, "after the long training");
+      background_on = 1;
+      cycles(400);
+      background_on = 0;
+      wait_idle(4000, "traffic after the long training");
+      rx_ppm = ppm_before;
     endtask
 
     // RREADY held low under read traffic
@@ -1160,6 +1248,7 @@ package d2d_tests_pkg;
       interrupted_restripe();
       expect_link_stable = 0;
       partner_core_reset();
+      skips_in_training();
       print_nak_figure();
     endtask
 
@@ -1316,6 +1405,55 @@ package d2d_tests_pkg;
       wait_idle(6000, "traffic after the second retraining");
       stale_responses();
       recovery_timeout_race();
+      two_failing_lanes(1);
+      two_failing_lanes(0);
+    endtask
+
+    // Two lanes stuck at opposite values on an idle link. Both fail in the one TRAIN run of the
+    // recovery, which takes the link down with the spare unused.
+    task two_failing_lanes(bit towards_dut);
+      int downs_before = partner_link_downs;
+      int requests_before = tx_restripe_requests;
+      int markers_before = partner_markers_sent;
+      int two_lane_before = partner_two_lane_downs;
+      int dut_downs;
+      int dut_downs_before;
+      wait_idle(6000, "traffic before two failing lanes");
+      reg_value(REG_LINK_DOWNS, dut_downs_before);
+      reg_write(REG_IRQ_STATUS, 32'h1F);
+      expect_link_stable = 0;
+      if (towards_dut) begin
+        rx_stuck_lane = 1;
+        rx_stuck_lane2 = 6;
+        rx_stuck_value = 1;
+        note("lanes 1 and 6 towards the DUT stuck at 1");
+      end else begin
+        tx_stuck_lane = 2;
+        tx_stuck_lane2 = 5;
+        tx_stuck_value = 0;
+        note("lanes 2 from the DUT stuck at 0 and 5 at 1");
+      end
+      `WAIT_UNTIL(partner_link_downs > downs_before, 3000, "partner link down after two failing lanes")
+      rx_stuck_lane = -1;
+      rx_stuck_lane2 = -1;
+      tx_stuck_lane = -1;
+      tx_stuck_lane2 = -1;
+      note("link down, lanes free again");
+      wait_link_up(4000, "after two failing lanes");
+      reg_value(REG_LINK_DOWNS, dut_downs);
+      check(dut_downs == dut_downs_before + 1,
+            $sformatf("LINK_DOWN_COUNT rose by %0d after two failing lanes, expected 1", dut_downs - dut_downs_before));
+      check(partner_markers_sent == markers_before, "the partner sent a RESTRIPE marker for two failing lanes");
+      if (towards_dut)
+        check(tx_restripe_requests == requests_before, "the DUT asked for a restripe with two failing lanes");
+      else
+        check(partner_two_lane_downs == two_lane_before + 1, "the partner did not judge two lanes failing in one run");
+      status_expect(2, 8, 8, "after two failing lanes");
+      reg_expect(REG_IRQ_STATUS, 32'h7, 32'h3, "IRQ_STATUS after two failing lanes");
+      background_on = 1;
+      cycles(400);
+      background_on = 0;
+      wait_idle(6000, "traffic after two failing lanes");
     endtask
 
     // Long error runs, kept out of the main runs for their length
@@ -1730,7 +1868,9 @@ package d2d_tests_pkg;
       // reaches the read side while the latest lane's fill stands above its set point
       if (wait_gain) begin
         bit timed = 0;
-        partner_skip_interval = 500;
+        // Use a SKIP period of 481 slots, which moves 77 slots against the gain period of
+        // about 2,000 slots. A period of 501 slots keeps every attempt near the same phase.
+        partner_skip_interval = 480;
         for (int attempt = 0; attempt < 4 && !timed; attempt++) begin
           int gains = rx_gain_count;
           `WAIT_UNTIL(rx_gain_count > gains, 2500, "a slot gained by the lane clock")

@@ -410,7 +410,7 @@ module elvan_d2d_tb;
       "skew_offset": watchdog_ns = 45000.0;
       "rready_hold": watchdog_ns = 18000.0;
       "narrow_interleave": watchdog_ns = 5000.0;
-      "resets": watchdog_ns = 15000.0;
+      "resets": watchdog_ns = 30000.0;
       "link_failure": watchdog_ns = 12000.0;
       "recovery_timeout": watchdog_ns = 70000.0;
       default: watchdog_ns = 9000.0;
@@ -428,6 +428,8 @@ module elvan_d2d_tb;
              $realtime, test, partner_delivered, partner_dup_flits, partner_crc_errors, partner_recoveries);
     $display("[%0.1f ns] %s: DUT sent %0d pattern flits and %0d replayed flits, %0d restripe markers answered",
              $realtime, test, tx_pattern_flits, tx_replayed_flits, partner_markers_sent);
+    $display("[%0.1f ns] %s: partner sent %0d SKIP flits inside its pattern streams and %0d PB refreshes",
+             $realtime, test, partner_stream_skips, partner_pb_refreshes);
     if (errors != 0 || finish_request) begin
       $display("BENCH FAIL %s: %0d error(s)", test, errors);
     end else begin

@@ -168,9 +168,15 @@ Open (each listed in `signoff/pending`):
 - Back-to-back replays carry the fields of their first transmission and no
   new ACK, so a `REPLAY_TIMEOUT` below the longest replay (about 256 flits)
   lets the partner's timer expire.
-- The partner model of the bench leaves out the PB refresh after 256 cycles,
-  SKIP flits inside its own pattern streams, a second failing lane within one
-  run, and receive skew on its own side.
+- The partner model of the bench has no receive skew on its own side. It
+  reads the DUT's lanes at the DUT's transmit pins, where every word of a
+  slot is checked, so skew there would only move the model's own alignment
+  and could not expose a fault of the block. The block's deskew is tested on
+  its receive side in the `skew_offset` run.
+- The partner model puts an overdue SKIP flit into any of its own pattern
+  streams, but in the runs only its TRAIN blocks in training and its TRAIN
+  runs carry one. No run holds a RECOVER or RESTRIPE request stream for the
+  448 slots after which a SKIP goes ahead of it.
 - CI took 26 minutes on the last landing, over its 20-minute aim, since it
   runs the flow through detailed placement; clones on 8 threads took 17 and
   20.
