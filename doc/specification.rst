@@ -1000,17 +1000,60 @@ pads stay at least 0.064 um from every reserved track centre. The rules
 script checks every pad and removes the stacks of straps clipped at a macro
 halo, which would land off that phase (30 shapes in ``rtl_place_4``).
 
-The strap pitch follows from the IR budget of 19 mV (3% of 0.63 V) with 3 mW
-a macro. The script allots 5 mV to the single-cut M5 to M8 stacks, which sets
-the area that one stack may feed (44.7 um2) and so a pitch of 6.656 um on M5
-and M8, a whole number of track periods. M9 straps are four M8 pitches apart
-(26.6 um). The script's own estimate of the remaining drop is 0.2 mV in the
-rails and 0.6 mV along M5. The sign-off solver measured far more on the
-routed database of run ``full_pass_3``: 97.6 mV worst on VDD and 110 mV on
-VSS, at the reorder window macros, with the median cell at 32 and 34 mV and
-85.5 mW of workload power. The sizing above therefore underestimates the
-drop several times over, and the grid must be sized again from the solver's
-figures.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch per rail (um)
+     - Joined to
+   * - M1, M2
+     - 0.018
+     - row pitch
+     - M5 at every crossing
+   * - M5 over logic
+     - 0.12
+     - 4.096
+     - M8 by one stack at every crossing
+   * - M5 over a macro
+     - 0.12
+     - 0.512
+     - the macro's M4 pins, and M8 at every crossing
+   * - M8
+     - 1.536
+     - 5.12
+     - M9 by via arrays of 0.114 um cut pitch
+   * - M9
+     - 1.8
+     - 5.632
+     - power pins
+
+The static drop is judged at 0.7 V, with 3% (21 mV) allowed on each rail, and
+with each macro drawing its Liberty power plus 3 mW. Each rail is fed at one
+point per supply bump, on a 50 um grid for each rail, the two rails offset by
+half a pitch. ``scripts/power_sources.py`` moves each bump onto the nearest M9
+strap of its rail and leaves out the three bumps that fall over the TSV
+keep-out, where no grid is drawn.
+
+In run ``full_pass_3`` the solver measured 97.6 mV on VDD and 110 mV on VSS at
+the reorder window macros, and 32 and 34 mV at the median cell, on a grid with
+M8 straps 0.512 um wide every 6.656 um and M9 straps 1.024 um wide every
+26.6 um. Broken down along the path of largest current, most of it came from
+the spread out of each bump across that thin mesh (the platform gives M8 and M9
+no resistance, the sign-off solver 0.401 ohm a square) and from the few
+single-cut stacks under the macros. A register-file bank draws 9.1 mW on
+281 um2, about 30 times the logic's density. The grid above is sized from that
+breakdown. M8 and M9 carry nothing but supply, so their straps are as wide as
+the kit's rules allow with 1 um between long edges (M8.S.8 and M9.S.8). The M5
+straps over a macro alternate every reserved-track period, and each meets every
+M8 strap with a stack. A mesh of 0.9 um straps 0.124 um apart measured 13.1 and
+14.0 mV on a rebuilt copy of ``full_pass_3`` but breaks those spacing rules.
+
+The grid script estimates the drop from the same breakdown: the spread from a
+bump (a disc fed at its centre), the spread from the macro and its back-to-back
+partner, the stacks, the macro's M4 pins, M5, the vias to M2 and the rails. On
+the fixed outline it gives 17.1 mV at the worst macro and 7.5 mV at the median
+cell. These figures rest on estimated macro power and are therefore estimates.
 
 Clock trees
 ~~~~~~~~~~~
