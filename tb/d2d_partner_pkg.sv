@@ -290,6 +290,8 @@ package d2d_partner_pkg;
       run_left = 0;
       marker_step = 0;
       since_pb = 0;
+      if (!partner_skip_all_slots)
+        since_skip = 0;
       garbage_slots = 0;
       locked = 0;
       locked_cycles = 0;
@@ -749,7 +751,7 @@ package d2d_partner_pkg;
 
       // An overdue SKIP goes ahead of replays and pattern streams. It waits for the end of a marker
       // sequence with its two IDLE flits and for the start of a block within a TRAIN run.
-      if (skip_overdue() && !locked && marker_step == 0 && run_left % 16 == 0) begin
+      if (partner_skip_all_slots && skip_overdue() && !locked && marker_step == 0 && run_left % 16 == 0) begin
         skip_slot(run_left > 0 || rec_state == REC_WAIT_RUN || rec_state == REC_REQUEST, word, meta);
         return;
       end
@@ -944,7 +946,7 @@ package d2d_partner_pkg;
       case (state)
         STATE_TRAIN: begin
           // Put an overdue SKIP between two TRAIN blocks
-          if (skip_overdue() && train_count == 15)
+          if (partner_skip_all_slots && skip_overdue() && train_count == 15)
             skip_slot(1, word, meta);
           else begin
             pattern_slot(pattern_word(CODE_TRAIN, {1'b0, rx_aligned, 2'b00}, 4'(train_count)), word, meta);
@@ -965,8 +967,11 @@ package d2d_partner_pkg;
         default: ;
       endcase
 
-      // Count every slot but a SKIP, pattern flits included
-      if (state != STATE_OFF && !slot_was_skip)
+      // Count slots towards the next SKIP
+      if (partner_skip_all_slots) begin
+        if (state != STATE_OFF && !slot_was_skip)
+          since_skip++;
+      end else if (meta.flit)
         since_skip++;
     endfunction
 

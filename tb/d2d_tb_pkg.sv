@@ -222,6 +222,9 @@ package d2d_tb_pkg;
   int  corrupt_dut_seq = -1;
   int  partner_skip_interval = 256;
   bit  partner_hold_ctrl = 0;
+  // Count pattern slots towards the SKIP interval and put overdue SKIPs into pattern streams.
+  // Left clear, the partner counts flits only and sends SKIPs between flits, as the older runs expect.
+  bit  partner_skip_all_slots = 0;
   bit  partner_run_skips = 0;
   bit  partner_hold_new = 0;
   bit  partner_hold_on_inject = 0;

@@ -173,10 +173,27 @@ Open (each listed in `signoff/pending`):
   slot is checked, so skew there would only move the model's own alignment
   and could not expose a fault of the block. The block's deskew is tested on
   its receive side in the `skew_offset` run.
-- The partner model puts an overdue SKIP flit into any of its own pattern
-  streams, but in the runs only its TRAIN blocks in training and its TRAIN
-  runs carry one. No run holds a RECOVER or RESTRIPE request stream for the
-  448 slots after which a SKIP goes ahead of it.
+- The partner model counts only flits towards its SKIP interval and sends
+  its SKIP flits between flits, unless a test sets `partner_skip_all_slots`.
+  Then it counts every slot and puts an overdue SKIP flit into its own
+  pattern streams. Only the newer cases set it (`lose_partner_credit_ctrl`,
+  `skips_in_training`, `wire_stuck_run_skips`, `two_failing_lanes`), and the
+  older cases keep the flit count that they were written against. With the
+  setting, only TRAIN blocks in training and TRAIN runs carry a SKIP in the
+  runs. No run holds a RECOVER or RESTRIPE request stream for the 448 slots
+  after which a SKIP goes ahead of it.
+- A word that a deskew FIFO gives out one cycle early is still correct,
+  because the write pointer reaches the read side two cycles after the word.
+  Such a fault shows only when the lane is the latest and its FIFO runs empty
+  twice, so the `skew_offset` run holds each lane the latest for 1,000
+  cycles with the lane clock 5000 ppm slow, which empties the FIFO five
+  times.
+- The mutant figures above are for the default draw. A second draw
+  (`--seed 2`) catches 21 of 30 and 16 of 20, below the bar of 85% for the
+  first set. Its survivors include an AW input buffer count that does not
+  hold when a push and a pop meet, the AW and W dispatch queues' held
+  entries, the NAK start in the reorder window, and the majority and SKIP
+  decisions of the checker and destriper.
 - CI took 26 minutes on the last landing, over its 20-minute aim, since it
   runs the flow through detailed placement; clones on 8 threads took 17 and
   20.
