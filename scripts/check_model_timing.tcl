@@ -44,12 +44,14 @@ if {$side eq "block"} {
   }
   read_db $::env(HANDOFF_ODB)
 
-  # Drop the input drivers, as the model was written without them
+  # Drop the input drivers and the on-chip variation derates, as the model was written without them.
+  # write_timing_model ignores set_timing_derate by design, so the model carries no OCV of the block's
+  # own paths and the top must derate the block's arcs itself.
   set block_sdc $out/block_$corner.sdc
   set input [open $constraints]
   set output [open $block_sdc w]
   while {[gets $input line] >= 0} {
-    if {![string match "set_driving_cell *" $line]} {
+    if {![regexp {^\s*set_driving_cell|^\s*set_timing_derate} $line]} {
       puts $output $line
     }
   }
