@@ -49,7 +49,7 @@ PLACE_INPUTS := $(STAMPS)/floorplan flow/config.mk flow/rules.tcl flow/before_gl
 	flow/place_report.tcl flow/after_global_place.tcl flow/before_detail_place.tcl
 
 .PHONY: all synth outline floorplan global-place place ci-place ci-checks check-floorplan check-floorplan-bad-case \
-	place-report picture cts global-route route final model bench clean-flow floorplan-run
+	place-report picture cts global-route route eco final model bench clean-flow floorplan-run
 
 all: place
 
@@ -118,7 +118,7 @@ picture:
 
 CTS_INPUTS := $(STAMPS)/place flow/cts.tcl flow/balance_clocks.tcl flow/scan_reorder.tcl flow/rules.tcl flow/back_end.mk $(SDC_INPUTS)
 ROUTE_INPUTS := $(STAMPS)/cts flow/before_global_route.tcl flow/macro_pin_edges.tcl flow/after_global_route.tcl flow/rules.tcl flow/back_end.mk
-FINAL_INPUTS := $(STAMPS)/route flow/before_final_report.tcl flow/back_end.mk
+FINAL_INPUTS := $(STAMPS)/eco flow/before_final_report.tcl flow/back_end.mk
 
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(BASE_DONT_USE),\
@@ -138,8 +138,20 @@ route: global-route
 	$(call stage,route,$(STAMPS)/global-route flow/back_end.mk,$(BASE_DONT_USE) $(ROUTE_SETTINGS),\
 		$(ORFS_PLACE) $(ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# Timing ECO on the routed database: setup, hold and slew repair on extracted parasitics, after which only
+# the nets whose pins changed are routed again. The stage reads 5_3_fillcell.odb, which the copy below
+# leaves alone, so a rerun starts again from the routed database. Like the route stage it runs alone: each
+# of the router's first three iterations still visits the whole block, and its memory grows past 13 GB
+# within the first fifth of the first iteration.
+ECO_SETTINGS := NUM_CORES=14 ECO_ROUTE_END_ITERATION=4 ECO_ROUTE_ATTEMPTS=5
+
+eco: route
+	$(call stage,eco,$(STAMPS)/route flow/eco.tcl flow/rules.tcl flow/back_end.mk,$(BASE_DONT_USE) $(ECO_SETTINGS),\
+		$(ORFS_PLACE) $(ECO_SETTINGS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+		cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc)
+
 # Final database, netlist, parasitics and GDS
-final: route
+final: eco
 	$(call stage,final,$(FINAL_INPUTS),$(BASE_DONT_USE),\
 		$(ORFS_PLACE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 

@@ -1,0 +1,303 @@
+# Timing ECO on the routed block
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set start_time [clock seconds]
+
+proc elapsed {} {
+  return [format "%.1f min" [expr {([clock seconds] - $::start_time) / 60.0}]]
+}
+
+# Keep the trunk rule that detailed routing used
+namespace eval ::rules {}
+set ::rules::assign_trunk_rule 1
+source $::env(PROJECT_ROOT)/flow/rules.tcl
+set_propagated_clock [all_clocks]
+
+# Extraction and reports
+define_process_corner -ext_model_index 0 X
+
+# The kit has one set of extraction rules, so sign-off reads the same parasitics into its slow and
+# its fast corner. Each corner gets its own read_spef here too: one read would leave the other corner
+# on estimates.
+proc extract_and_read {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/$name.spef
+  write_spef $spef
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $spef
+  }
+  file delete $spef
+}
+
+proc count_violators {scene check} {
+  set report $::env(REPORTS_DIR)/5_4_eco_check.rpt
+  report_check_types -scenes $scene $check -violators > $report
+  set stream [open $report]
+  set count [regexp -all {VIOLATED} [read $stream]]
+  close $stream
+  return $count
+}
+
+proc report_eco {stage} {
+  foreach scene [sta::scenes] {
+    set setup [sta::format_time [sta::worst_slack_scene $scene max] 1]
+    set setup_tns [sta::format_time [sta::total_negative_slack_scene_cmd $scene max] 1]
+    set hold [sta::format_time [sta::worst_slack_scene $scene min] 1]
+    set hold_tns [sta::format_time [sta::total_negative_slack_scene_cmd $scene min] 1]
+    puts "eco: $stage $scene: setup WNS $setup TNS $setup_tns, hold WNS $hold TNS $hold_tns,\
+      [count_violators $scene -max_slew] slew, [count_violators $scene -max_capacitance] capacitance,\
+      [count_violators $scene -max_fanout] fanout violations ([elapsed])"
+  }
+}
+
+extract_and_read 5_4_eco_before
+report_eco before
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Take the fillers out, so that new cells find room
+remove_fillers
+
+# State before repair
+proc master_shape {master} {
+  set name [$master getName]
+  if {![info exists ::master_shapes($name)]} {
+    set shape [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shape [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set ::master_shapes($name) [lsort $shape]
+  }
+  return $::master_shapes($name)
+}
+
+# A cell that kept its place, orientation and pin shapes keeps its wires, so a threshold voltage swap
+# on a footprint of the same layout leaves the routing alone
+proc instance_state {inst} {
+  return [list {*}[$inst getLocation] [$inst getOrient] [master_shape [$inst getMaster]]]
+}
+
+proc net_terms {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terms [$bterm getName]
+  }
+  return [lsort $terms]
+}
+
+set old_states [dict create]
+set old_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set old_states [$inst getName] [instance_state $inst]
+  dict set old_masters [$inst getName] [[$inst getMaster] getName]
+}
+set old_terms [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set old_terms [$net getName] [net_terms $net]
+}
+proc wire_code {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set code {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    lappend code [$wire getOpcode $i] [$wire getData $i]
+  }
+  return $code
+}
+
+set trunk_wires [dict create]
+foreach net $::rules::trunks {
+  dict set trunk_wires [$net getName] [wire_code $net]
+}
+puts "eco: state of [dict size $old_states] cells and [dict size $old_terms] nets recorded ([elapsed])"
+
+# Repair slew and capacitance, then setup
+repair_design_helper
+repair_timing_helper -setup
+
+# Free the delay cells for hold repair only, as the clock tree step does
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+
+# Repair once more where hold repair left endpoints behind (RSZ-0064)
+foreach scene [sta::scenes] {
+  if {[sta::worst_slack_scene $scene min] < 0} {
+    puts "eco: hold misses left at $scene, second hold round"
+    repair_timing_helper -hold
+    break
+  }
+}
+set_dont_use $delay_cells
+report_eco repaired
+
+# Legalize new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_masters $name]
+      && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Count the cells that repair added or changed
+set added [dict create]
+set resized 0
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $old_states $name]} {
+    regexp {^[A-Z]+} [[$inst getMaster] getName] kind
+    dict incr added $kind
+    dict set changed_cells $name 1
+    continue
+  }
+  if {[dict get $old_masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+  if {[dict get $old_states $name] ne [instance_state $inst]} {
+    dict set changed_cells $name 1
+  }
+}
+set removed 0
+foreach name [dict keys $old_states] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts "eco: cells added $added, $resized resized, $removed removed, [dict size $changed_cells] moved or changed in shape"
+
+# Take the wires off every net whose pins changed, moved or changed shape
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set changed [expr {![dict exists $old_terms $name] || [dict get $old_terms $name] ne [net_terms $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {!$changed} continue
+  lappend rerouted $name
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set trunks_touched 0
+foreach name $rerouted {
+  if {[dict exists $trunk_wires $name]} {
+    incr trunks_touched
+  }
+}
+puts "eco: [llength $rerouted] nets lose their wires, $trunks_touched of them trunk nets ([elapsed])"
+
+# Global route the nets without wires. A plain global route leaves every net that still has wires,
+# and its guides, as they are. The incremental mode is not used because it takes the wires off every
+# net of a resized cell, threshold voltage swaps included. Congestion is allowed so that an overflow
+# left among the old wires does not stop the stage, since the detailed router can still resolve it.
+global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set unwired 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
+    incr unwired
+  }
+}
+puts "eco: $unwired nets of two or more pins without wires before detailed routing ([elapsed])"
+
+# Detailed route. In its first three iterations the router keeps every net that still has wires and
+# routes only the others. Later iterations repair violations and can move old wires next to them.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) \
+  -verbose 1]
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
+  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+}
+if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
+  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+}
+
+# The router can stop with DRT-1231 (a pin without an access point inside its routing window) on a
+# net that was not touched. Take that net's wires off too and route again.
+set attempts $::env(ECO_ROUTE_ATTEMPTS)
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+  set route_log $::env(LOG_DIR)/5_4_eco_route_$attempt.log
+  puts "eco: detailed route, attempt $attempt of $attempts ([elapsed])"
+  if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
+    break
+  }
+  set stream [open $route_log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+  close $stream
+  if {![llength $pins] || $attempt == $attempts} {
+    error "eco: detailed route failed: $message"
+  }
+  foreach {line pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend rerouted [$net getName]
+    puts "eco: DRT-1231 on $pin, wires of [$net getName] taken off"
+  }
+}
+puts "eco: [llength $rerouted] nets rerouted in all, detailed route done ([elapsed])"
+
+# Fill the rows again and tie the new cells to the grid
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Check that the trunks kept their rule and their wires
+set trunks_changed 0
+foreach net $::rules::trunks {
+  if {[wire_code $net] ne [dict get $trunk_wires [$net getName]] || [$net getNonDefaultRule] ne $::rules::ndr} {
+    incr trunks_changed
+    puts "eco: trunk net [$net getName] changed"
+  }
+}
+puts "eco: $trunks_changed of [llength $::rules::trunks] trunk nets changed"
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+
+# Figures on the new wires. The database is already written, so a failed extraction costs only the
+# figures.
+if {[catch {extract_and_read 5_4_eco_after} message]} {
+  puts "eco: extraction after routing failed, $message"
+} else {
+  report_eco after
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+puts "eco: done ([elapsed])"
