@@ -34,9 +34,13 @@ signoff_ok() {
 
 mkdir -p build/ci
 
-# Lock, design and bench
-step bench signoff_ok build/ci/bench.log signoff/elvan_d2d.toml \
-    --only lock,design,bench,coverage,mutants --out build/ci/signoff_bench
+# Start the lock, design and bench checks beside the flow, which leaves cores to spare while it synthesizes
+(
+    signoff_ok build/ci/bench.log signoff/elvan_d2d.toml -j 4 \
+        --only lock,design,bench,coverage,mutants --out build/ci/signoff_bench > build/ci/bench.out 2>&1
+    echo $? > build/ci/bench.status
+) &
+bench_pid=$!
 
 # Reference model and its bad case
 step reference make -s reference
@@ -52,6 +56,11 @@ step place make ci-place NUM_CORES="$jobs"
 # Early sign-off on the legal placement
 step early signoff_ok build/ci/early.log signoff/elvan_d2d.toml \
     --early build/flow/results/3_place.odb --out build/ci/signoff_early
+
+# Collect the bench checks
+wait "$bench_pid"
+cat build/ci/bench.out
+step bench test "$(cat build/ci/bench.status 2>/dev/null)" = 0
 
 # Pass a project check whose failing items are all listed as open in signoff/pending
 own_check_ok() {
