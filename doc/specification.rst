@@ -961,6 +961,16 @@ MY with its pins east, so every pin faces an 18 um logic channel. The macros
 stand at mid-height, which keeps the 128-bit buses from the north ports short
 on the upper metal that the reserved tracks and clock trunks also need.
 
+The rows north of the keep-out and east of the replay macros (x 137 to
+216.5 um, y 34.6 to 50 um, 1,224 um2) stay nearly empty after global placement
+(5% covered in run ``full_pass_3``). Nothing blocks them: the only placement
+blockage is the keep-out, the floorplan script cuts only the row just above it,
+and the macro script lifts the replay macros 18 um clear of it. No pin lies on
+the east edge or over the field, and at a target density of 0.68 no net pulls
+cells there. The W queue directly above it is the densest part of the block
+(86 to 92% of the rows covered after the tree), so it is the unit that could
+use that area.
+
 The ``rx_clk`` domain (the lane registers and the write side of the deskew
 FIFOs, 1,854 registers) is fenced in a region of 75.4 x 18.9 um behind the
 receive pins. The fence steers global placement only, because legalization
@@ -1083,6 +1093,22 @@ offset between the mean arrivals of ``cfg_clk`` and ``core_clk``. Both must be
 for the core clock, whose latest registers are W queue entries in the most
 crowded rows, 33.4 ps for the receive clock, 5.5 ps for ``cfg_clk`` and an
 offset of -3.1 ps.
+
+The tree's estimate and extraction disagree in two directions. On the
+routed database of run ``full_pass_3``, timed once with the flow's estimate
+(clock wires on M5) and once with its extracted parasitics, the earliest
+register pin arrived 40 ps sooner extracted than estimated and the latest at
+the same time, which turned 72.8 ps of estimated skew into 113.6 ps. The
+upper trunks really route on M6 and M7 and are about 17 ps faster than the M5
+estimate. The W queue's gated branches are slower than estimated, because each
+entry's 145 registers spread over the whole queue (x 117 to 215 um, y 48 to
+132 um), so all 48 entry trees overlap in the densest rows and their wires
+detour (one leaf net routed 126 um for a 55 um box, 29.9 ps of wire delay
+against 12.6 ps estimated). No single wire resistance fits both: M5 gave the
+smallest spread of per-pin errors (8.1 ps), and a value that matched the total
+put the error on the trunks. The tree step therefore keeps the M5 estimate and
+splits every clock wire longer than 50 um after the tree is built, which
+shortens the W queue leaf wires that carried the slow pins.
 
 Sizes
 ~~~~~
