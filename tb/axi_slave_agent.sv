@@ -311,7 +311,7 @@ module axi_slave_agent (
       m_axi_arready <= ready_now();
 
       // A slave may take the next burst's data only once its last write response has been accepted
-      if (m_w_after_b && w_first_beat && b_q.size() + int'(b_shown) > 0)
+      if (m_w_stop || (m_w_after_b && w_first_beat && b_q.size() + int'(b_shown) > 0))
         m_axi_wready <= 1'b0;
       else
         m_axi_wready <= ready_now();

@@ -11,4 +11,6 @@ interface bench_if;
   logic sb_link_up;
   logic sb_irq;
   logic s_axi_wvalid;
+  logic m_axi_awvalid;
+  logic m_axi_wvalid;
 endinterface

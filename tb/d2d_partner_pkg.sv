@@ -734,6 +734,13 @@ package d2d_partner_pkg;
         return;
       end
 
+      // Repeat one word on every lane
+      if (repeated_word_slots > 0) begin
+        word = {9{repeated_word}};
+        repeated_word_slots--;
+        return;
+      end
+
       // Garbage slots that the test asked for right behind a replayed flit
       if (garbage_slots > 0) begin
         word = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
@@ -748,6 +755,17 @@ package d2d_partner_pkg;
           return;
         end
       end
+
+      // Send half a TRAIN block without the link-up bit, then traffic, then the other half
+      if (split_train_gap >= 0 && (split_train_words != 8 || split_train_gap == 0)) begin
+        pattern_slot(pattern_word(CODE_TRAIN, 4'b0100, 4'(15 - split_train_words)), word, meta);
+        split_train_words++;
+        if (split_train_words == 16)
+          split_train_gap = -1;
+        return;
+      end
+      if (split_train_gap > 0 && split_train_words == 8)
+        split_train_gap--;
 
       // An overdue SKIP goes ahead of replays and pattern streams. It waits for the end of a marker
       // sequence with its two IDLE flits and for the start of a block within a TRAIN run.

@@ -222,6 +222,12 @@ package d2d_tb_pkg;
   int  corrupt_dut_seq = -1;
   int  partner_skip_interval = 256;
   bit  partner_hold_ctrl = 0;
+  // Send a TRAIN block without the link-up bit in two halves, with this many slots of traffic between
+  int  split_train_gap = -1;
+  int  split_train_words = 0;
+  // Slots that carry one word on all nine lanes
+  int  repeated_word_slots = 0;
+  bit [19:0] repeated_word = '0;
   // Count pattern slots towards the SKIP interval and put overdue SKIPs into pattern streams.
   // Left clear, the partner counts flits only and sends SKIPs between flits, as the older runs expect.
   bit  partner_skip_all_slots = 0;
@@ -240,6 +246,7 @@ package d2d_tb_pkg;
   bit  s_w_hold = 0;
   bit  m_hold_writes = 0;
   bit  m_w_after_b = 0;
+  bit  m_w_stop = 0;
   int  m_b_latency = 3;
 
   // Error injection requests: corrupt the next first transmission of a type

@@ -572,7 +572,60 @@ package d2d_tests_pkg;
       failures_during_ack_walk();
       skip_under_replays();
       stale_piggyback();
+      inverted_code_plain_tail();
+      two_gaps_one_nak();
       print_nak_figure();
+    endtask
+
+    // Lose the AW and the W_LAST flit of one write towards the DUT while the DUT sends write
+    // bursts, which hold back the CTRL flit with the NAK. Both gaps are then found before the
+    // NAK goes out, so one NAK must cover both, and no lost flit may wait for the partner's
+    // replay timer.
+    task two_gaps_one_nak();
+      inject_t request;
+      int      timer_before;
+      int      beats_before;
+      int      gaps_before = s_valid_gaps;
+      wait_idle(6000, "traffic before two gaps");
+      timer_before = partner_timer_replays;
+      beats_before = tx_w_beats;
+      // Keep the write beats back to back, so that no free slot lets the CTRL flit out early
+      s_valid_gaps = 0;
+      for (int i = 0; i < 4; i++)
+        local_write(8'(20 + i), 48'h0018_1000_0000 + 48'(i) * 48'h100, 16, 3'd4, 0);
+      `WAIT_UNTIL(tx_w_beats > beats_before + 2, 300, "write bursts from the DUT")
+      note("two flits of one write lost towards the DUT, two slots apart, while the DUT sends bursts");
+      request.flip = '0;
+      request.flip[20*2 +: 20] = 20'h00100;
+      request.type_code = TYPE_AW;
+      inject_rx_q.push_back(request);
+      request.type_code = TYPE_W_LAST;
+      inject_rx_q.push_back(request);
+      remote_write(8'(120), 48'h0018_0000_0000, 2, 3'd4, 0);
+      remote_write(8'(121), 48'h0018_0000_0100, 2, 3'd4, 0);
+      `WAIT_UNTIL(inject_rx_q.size() == 0, 300, "two corrupted flits of one write")
+      wait_idle(3000, "traffic after two gaps");
+      check(partner_timer_replays == timer_before, "a flit lost behind another gap waited for the partner's replay timer");
+      s_valid_gaps = gaps_before;
+      check_memories();
+    endtask
+
+    // A slot with the inverted TRAIN code and the plain tail on all nine lanes is no pattern
+    // flit, because only a word inverted whole counts as TRAIN. It fails the CRC and is counted.
+    task inverted_code_plain_tail();
+      int crc_before;
+      int crc_after;
+      wait_idle(6000, "traffic before the half-inverted TRAIN slot");
+      reg_value(REG_CRC_ERRORS, crc_before);
+      note("one slot of inverted TRAIN code with the plain tail on every lane");
+      repeated_word = pattern_word(~CODE_TRAIN, 4'h0, 4'h0);
+      repeated_word_slots = 1;
+      `WAIT_UNTIL(repeated_word_slots == 0, 300, "the half-inverted TRAIN slot")
+      cycles(100);
+      reg_value(REG_CRC_ERRORS, crc_after);
+      check(crc_after == crc_before + 1,
+            $sformatf("CRC_ERROR_COUNT rose by %0d after a half-inverted TRAIN slot, expected 1", crc_after - crc_before));
+      check(partner_link_downs == 0 && link_drops == 0, "the link went down after a half-inverted TRAIN slot");
     endtask
 
     // Hold the partner's ACK past the replay timeout, so that the DUT replays every flit it
@@ -960,6 +1013,7 @@ package d2d_tests_pkg;
         late_lane_slips(late);
       check_memories();
       skip_starved_overflow();
+      stuck_spare_skips();
       rx_ppm = 500.0;
 
       // Two silent lanes, in one group of three lanes and across groups. The others fill their
@@ -1003,6 +1057,36 @@ package d2d_tests_pkg;
       reg_expect(REG_IRQ_STATUS, 32'h8, 32'h8, "IRQ_STATUS train error");
       check(vif.sb_irq == 1'b1, "sb_irq is low with the train error enabled");
       check(s_reads_accepted == reads_before, "the slave port accepted a read while training");
+    endtask
+
+    // Spare lane 8 stuck at 0 with the lane clock 500 ppm fast, and lane 2 the earliest by the
+    // skew tolerance. Every SKIP slot then carries eight SKIP words and a dead spare, and must
+    // still be removed, or in 12,000 cycles the aligned FIFOs gain the words that overflow them.
+    task stuck_spare_skips();
+      int recover_before;
+      note($sformatf("resetting both ends with the spare lane 8 stuck at 0, lane 2 early by %0d words, 500 ppm",
+                     SKEW_TOLERANCE));
+      hold_both_ends_in_reset();
+      foreach (rx_skew[p])
+        rx_skew[p] = (p == 2) ? 0 : SKEW_TOLERANCE;
+      rx_ppm = 500.0;
+      rx_stuck_lane = 8;
+      rx_stuck_value = 0;
+      release_both_ends();
+      wait_link_up(2000, "training with the spare lane stuck");
+      reg_write(REG_IRQ_STATUS, 32'h1F);
+      recover_before = tx_recover_flits;
+      expect_link_stable = 1;
+      background_on = 1;
+      cycles(12000);
+      background_on = 0;
+      wait_idle(6000, "traffic with the spare lane stuck");
+      expect_link_stable = 0;
+      check(tx_recover_flits == recover_before, "the receiver lost alignment with the spare lane stuck at 500 ppm");
+      counters_expect(0, 0, 0, 0, 0, "with the spare lane stuck at 500 ppm");
+      reg_expect(REG_STATUS, 32'h100, 0, "STATUS train error with the spare lane stuck");
+      reg_expect(REG_IRQ_STATUS, 32'h8, 0, "IRQ_STATUS train error with the spare lane stuck");
+      rx_stuck_lane = -1;
     endtask
 
     // Hold the DUT in DOWN for 12,000 cycles with the lane clock 500 ppm fast. The partner
@@ -1415,6 +1499,115 @@ package d2d_tests_pkg;
       recovery_timeout_race();
       two_failing_lanes(1);
       two_failing_lanes(0);
+      split_train_block();
+      cleanup_with_write_data_held();
+    endtask
+
+    // A TRAIN block without the link-up bit that flits split in two is no partner restart
+    task split_train_block();
+      int downs_before = partner_link_downs;
+      int dut_downs_before;
+      wait_idle(6000, "traffic before the split TRAIN block");
+      reg_value(REG_LINK_DOWNS, dut_downs_before);
+      expect_link_stable = 1;
+      note("TRAIN block without the link-up bit, split by 20 slots of IDLE and CTRL flits");
+      split_train_words = 0;
+      split_train_gap = 20;
+      `WAIT_UNTIL(split_train_gap < 0, 2000, "the split TRAIN block")
+      cycles(100);
+      check(partner_link_downs == downs_before, "the partner took the link down after a split TRAIN block");
+      reg_expect(REG_LINK_DOWNS, 32'hFFFF_FFFF, 32'(dut_downs_before), "LINK_DOWN_COUNT after a split TRAIN block");
+      background_on = 1;
+      cycles(200);
+      background_on = 0;
+      wait_idle(6000, "traffic after the split TRAIN block");
+      expect_link_stable = 0;
+    endtask
+
+    // Take the link down with WREADY held low behind six 4-beat remote writes. Four addresses
+    // have been taken, the fifth waits in the queue's output register for a burst to close, and
+    // the sixth is stored. Only the three beats at the port, in the slice and in the output
+    // register keep their data, and the fifth and sixth addresses must never appear.
+    task cleanup_with_write_data_held();
+      wbeat_entry_t kept[$];
+      axi_addr_t    bursts[6];
+      int           downs_before = partner_link_downs;
+      int           cleanup_before = m_cleanup_beats;
+      wait_idle(6000, "traffic before holding write data");
+
+      // Fill the address queue behind four open bursts, so that its storage wraps, then let it
+      // drain in order
+      note("twelve remote 2-beat writes with WREADY held low for 100 cycles");
+      m_w_stop = 1;
+      for (int i = 0; i < 12; i++)
+        remote_write(8'(110 + i), 48'h0017_0000_0000 + 48'(i) * 48'h100, 2, 3'd4, 0);
+      `WAIT_UNTIL(rm_aw_q.size() == 0 && rm_w_q.size() == 0, 2000, "the partner sending twelve writes")
+      cycles(100);
+      check(m_aw_expect.size() == 8, $sformatf("%0d write addresses not taken at m_axi, expected 8", m_aw_expect.size()));
+      m_w_stop = 0;
+      wait_idle(3000, "twelve writes after WREADY was held");
+
+      note("six remote 4-beat writes with WREADY held low on m_axi");
+      m_w_stop = 1;
+      for (int i = 0; i < 6; i++) begin
+        addr_entry_t e;
+        e.tag = new_tag();
+        e.a = make_addr(8'(100 + i), 48'h0016_0000_0000 + 48'(i) * 48'h100, 4, 3'd4);
+        e.a.burst = 2'd1;
+        bursts[i] = e.a;
+        rm_aw_q.push_back(e);
+        for (int beat = 0; beat < 4; beat++) begin
+          wbeat_entry_t w;
+          w.tag = e.tag;
+          w.data = random_data();
+          w.strb = 16'hFFFF;
+          w.last = beat == 3;
+          rm_w_q.push_back(w);
+        end
+      end
+      `WAIT_UNTIL(rm_aw_q.size() == 0 && rm_w_q.size() == 0, 2000, "the partner sending six writes")
+      cycles(60);
+      check(vif.m_axi_wvalid && !vif.m_axi_awvalid, "m_axi shows no held write beat, or an address beyond four bursts");
+      check(m_aw_expect.size() == 2, $sformatf("%0d write addresses not taken at m_axi, expected 2", m_aw_expect.size()));
+      check(m_w_expect.size() == 24, $sformatf("%0d write beats not taken at m_axi, expected 24", m_w_expect.size()));
+      for (int i = 0; i < 3 && i < m_w_expect.size(); i++)
+        kept.push_back(m_w_expect[i]);
+
+      note("clearing link_enable with the beats held");
+      m_cleanup_ok = 1;
+      reg_write(REG_CTRL, 0);
+      `WAIT_UNTIL(!vif.sb_link_up, 1000, "link down after link_enable was cleared")
+      `WAIT_UNTIL(partner_link_downs > downs_before, 1000, "partner link down after link_enable was cleared")
+      cycles(20);
+      m_aw_expect.delete();
+      m_w_expect.delete();
+      foreach (kept[i])
+        m_w_expect.push_back(kept[i]);
+      m_w_stop = 0;
+      `WAIT_UNTIL(m_w_expect.size() == 0 && m_pending_responses == 0 && !vif.m_axi_wvalid, 1000,
+                  "the held write beats and cleanup on m_axi")
+      cycles(50);
+      check(m_cleanup_beats - cleanup_before == 13,
+            $sformatf("%0d cleanup beats for four open bursts with three beats kept, expected 13",
+                      m_cleanup_beats - cleanup_before));
+      check(!vif.m_axi_awvalid && !vif.m_axi_wvalid, "m_axi presents a request after cleanup");
+      m_cleanup_ok = 0;
+
+      // Check that only the three kept beats reached memory
+      foreach (bursts[i])
+        for (int beat = 0; beat < 4; beat++) begin
+          bit [47:0]  line = line_of(beat_address(bursts[i], beat));
+          bit [127:0] want = (i == 0 && beat < kept.size()) ? kept[beat].data : default_line(line, 0);
+          check(mem_read(line, 0) == want,
+                $sformatf("m_axi memory line %h after cleanup holds %h, expected %h", line, mem_read(line, 0), want));
+        end
+
+      reg_write(REG_CTRL, 1);
+      wait_link_up(4000, "after cleanup with write data held");
+      background_on = 1;
+      cycles(300);
+      background_on = 0;
+      wait_idle(6000, "traffic after cleanup with write data held");
     endtask
 
     // Two lanes stuck at opposite values on an idle link. Both fail in the one TRAIN run of the

@@ -109,6 +109,9 @@ module elvan_d2d_tb;
   logic         m_axi_rvalid;
   logic         m_axi_rready;
 
+  assign bench.m_axi_awvalid = m_axi_awvalid;
+  assign bench.m_axi_wvalid = m_axi_wvalid;
+
   // Lanes, registers, sideband and scan
   logic [179:0] tx_lane;
   logic [179:0] rx_lane;
@@ -407,7 +410,7 @@ module elvan_d2d_tb;
       "workload": watchdog_ns = 10000.0;
       "crc_errors": watchdog_ns = 25000.0;
       "lane_stuck_rx": watchdog_ns = 30000.0;
-      "skew_offset": watchdog_ns = 45000.0;
+      "skew_offset": watchdog_ns = 60000.0;
       "rready_hold": watchdog_ns = 18000.0;
       "narrow_interleave": watchdog_ns = 5000.0;
       "resets": watchdog_ns = 30000.0;

@@ -188,15 +188,26 @@ Open (each listed in `signoff/pending`):
   twice, so the `skew_offset` run holds each lane the latest for 1,000
   cycles with the lane clock 5000 ppm slow, which empties the FIFO five
   times.
-- The mutant figures above are for the default draw. A second draw
-  (`--seed 2`) catches 21 of 30 and 16 of 20, below the bar of 85% for the
-  first set. Its survivors include an AW input buffer count that does not
-  hold when a push and a pop meet, the AW and W dispatch queues' held
-  entries, the NAK start in the reorder window, and the majority and SKIP
-  decisions of the checker and destriper.
 - CI took 26 minutes on the last landing, over its 20-minute aim, since it
   runs the flow through detailed placement; clones on 8 threads took 17 and
   20.
+- The mutant figures above are for the default draw. A second draw
+  (`--seed 2`) caught 21 of 30 and 16 of 20. The runs then gained a split
+  TRAIN block, a link drop with write data held at `m_axi`, twelve writes
+  behind four open bursts, a dead spare lane at 500 ppm, a slot of inverted
+  TRAIN code with the plain tail, and two gaps under one NAK. The draw now
+  catches 24 of 30 and 20 of 20, still below the bar of 85% for the first
+  set. None of the six survivors changes what a port shows in a short run,
+  as the table gives.
+
+| Survivor | Why no run catches it |
+|---|---|
+| `input_buffer` count of the AW buffer, `!pop` stuck at 1 | A push and a pop meet only while the port answers with SLVERR. The extra count lasts one cycle, its entry is popped unread, and `awready` keeps the same pattern. |
+| `lane_wait_full` without lane 2 | Another waiting lane reaches the wait limit at most two words later, and the same train error and realignment follow. |
+| Lane 8 inverted TRAIN tail in `head_train_word` | It feeds only `training_seen`, which differs only when exactly seven lanes, lane 8 among them, show an inverted TRAIN word while a lane waits full. Plain TRAIN blocks raise the same train error. |
+| Lane 8 bit 0 left out of one term of the checker's group median | The majority word changes only when three lanes are wrong, and such a slot is no pattern flit in either case. |
+| `parity_error` compared against slot kind 3, which never occurs | The replay parity check is lost, and only a corrupted replay macro word could show it. |
+| LINK_DOWN_COUNT saturating at 0xFFFB_FFFF | The counter would need more than four billion link downs. |
 
 ## Using the repository
 
