@@ -118,7 +118,11 @@ picture:
 
 CTS_INPUTS := $(STAMPS)/place flow/cts.tcl flow/balance_clocks.tcl flow/scan_reorder.tcl flow/rules.tcl flow/back_end.mk $(SDC_INPUTS)
 ROUTE_INPUTS := $(STAMPS)/cts flow/before_global_route.tcl flow/macro_pin_edges.tcl flow/after_global_route.tcl flow/rules.tcl flow/back_end.mk
-FINAL_INPUTS := $(STAMPS)/eco flow/before_final_report.tcl flow/back_end.mk
+# The ECO stage runs only with ECO=1: in full_pass_4 its detailed route of the 407 changed nets reported
+# 1,262,636 violations at 30% of its first iteration, as its draft had, and was stopped
+ECO ?= 0
+ROUTED_STAGE := $(if $(filter 1,$(ECO)),eco,route)
+FINAL_INPUTS := $(STAMPS)/$(ROUTED_STAGE) flow/before_final_report.tcl flow/back_end.mk
 
 cts: place
 	$(call stage,cts,$(CTS_INPUTS),$(BASE_DONT_USE),\
@@ -151,7 +155,7 @@ eco: route
 		cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc)
 
 # Final database, netlist, parasitics and GDS
-final: eco
+final: $(ROUTED_STAGE)
 	$(call stage,final,$(FINAL_INPUTS),$(BASE_DONT_USE),\
 		$(ORFS_PLACE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
