@@ -294,8 +294,8 @@ common period of the reserved tracks (0.256 um) and the pin tracks
 TSV keep-out
 ~~~~~~~~~~~~
 
-The southeast corner of the block, from x = 150.1 um and up to y = 33.75 um in
-the block's own frame, holds no cell and no wiring on any layer, the power
+The southeast corner of the block, from x = 151.956 um and up to y = 34.29 um
+in the block's own frame, holds no cell and no wiring on any layer, the power
 grid included. It moves with the copy's orientation. The abstract obstructs
 the whole block on every layer except the reserved M6 and M7 tracks, which
 stay open across the whole outline, the keep-out included. To keep the TSV
@@ -346,11 +346,9 @@ grid in every orientation. The pins of a mirrored direction lie 0.008 um from
 the kit's M4 and M5 tracks. Over those copies you must give the M4 and M5
 tracks an origin of 0.004 um, or reach the pins with off-track access.
 
-This table holds for the fixed outline. The abstract of ``full_pass_3``, at
-217.080 x 136.080 um, puts the reserved tracks of ``MY``, ``MX`` and ``R180``
-copies 0.024 um (M7) and 0.048 um (M6) off the kit's grid, and its mirrored
-pins on the kit's tracks. ``make handoff-copies`` checks the table on the
-current views and fails on those of ``full_pass_3``.
+``make handoff-copies`` places four copies of the abstract in these
+orientations and checks the table. It passes on the views of run
+``full_pass_4``.
 
 Power
 -----

@@ -2,8 +2,8 @@
 
 Usage: layout_picture.py GDS DEF PNG [WIDTH HEIGHT] --lef MACRO.lef ...
 
-Draws the signal layers M2 to M7 as a grey ground, the M8 straps in blue and
-the M9 straps in red, the macros in amber, the TSV keep-out hatched in black and
+Draws the signal layers M2 to M7 as a grey ground, the M8 straps in light blue
+and the M9 straps in light red, the macros in amber, the TSV keep-out hatched in black and
 the pins in green, widened so that the pin edges show at the picture's scale.
 The keep-out and the macro places come from the DEF, and the macro sizes from
 their LEF files, because the kit's macro GDS cells are empty.
@@ -59,6 +59,7 @@ def read_def(def_path, sizes):
 
 def style(view, source, colour, pattern, frame=None, width=1):
     node = lay.LayerPropertiesNode()
+    node.transparent = colour in (0x9db4f0, 0xf0a0a0)
     node.source = source
     node.fill_color = colour
     node.frame_color = frame if frame is not None else colour
@@ -126,9 +127,9 @@ def main():
     view.clear_layers()
     for number in SIGNAL_LAYERS:
         style(view, f"{number}/0@1", 0xd4d4d4, 0)
+    style(view, "80/0@1", 0x9db4f0, 0, 0x9db4f0, 0)
+    style(view, "90/0@1", 0xf0a0a0, 0, 0xf0a0a0, 0)
     style(view, "1000/0@1", 0xf0b020, 0, 0x805000, 2)
-    style(view, "80/0@1", 0x2050e0, 5)
-    style(view, "90/0@1", 0xe02020, 9)
     style(view, "1001/0@1", 0x000000, 6, 0x000000, 2)
     style(view, "1002/0@1", 0x109010, 0)
     view.zoom_box(die.enlarged(2.0, 2.0))
