@@ -354,36 +354,34 @@ Power
 -----
 
 The block has M1 and M2 follow-pin rails, M5 straps, and an M8 and M9 mesh.
-Its supply pins are the M9 straps in the abstract, 1.024 um wide and 26.624 um
-apart for each net, nine for ``VSS`` (the first at x = 1.028 um) and eight for
-``VDD`` (the first at x = 14.340 um). Over the keep-out the straps start at
-y = 35.02 um. You must connect the top's supply to every M9 strap of both
-nets.
+Its supply pins are the M9 straps in the abstract, 1.8 um wide, alternating
+``VDD`` and ``VSS`` every 2.816 um (5.632 um apart for each net). Over the
+keep-out there are none. You must connect the top's supply to every M9 strap
+of both nets.
 
-The block's drop analysis assumes a supply bump every 50 um on each net,
-each fed onto the nearest M9 strap of its net (14 points on ``VDD``, 11 on
-``VSS``). If your bumps are sparser, the drop inside the block grows.
+The block's drop analysis assumes a supply bump every 50 um on each net, the
+two nets offset by half a pitch, each fed onto the nearest M9 strap of its net
+(13 points on ``VDD`` and 11 on ``VSS``). Bumps over the TSV keep-out are left
+out. If your bumps are sparser, the drop inside the block grows.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Figure (run ``full_pass_4``)
      - Value
      - Status
    * - Power, bench workload at TT
-     - 85.5 mW
-     - estimate, typical-only SRAM models at 3 mW a macro
+     - 85.7 mW, 60.8 mW of it in the macros
+     - estimate, typical-only SRAM models with 3 mW a macro added
    * - Static drop on ``VDD``
-     - 97.6 mV (13.9%)
-     - open
+     - 16.9 mV (2.42%)
+     - passes 3% of 0.7 V
    * - Static drop on ``VSS``
-     - 110.2 mV (15.7%)
-     - open
+     - 20.7 mV (2.95%)
+     - passes 3% of 0.7 V, over the project's goal of 19 mV (open)
 
-The drop limit of 3% (19 mV) of 0.63 V is the block's share, and the top's
-own drop adds to it. The block now uses 15.7% against its 3%, so its grid
-will be sized again, and the drop and the strap positions will change with
-the next pass.
+The drop limit of 3% is the block's share, and the top's own drop adds to
+it. The worst points lie at the reorder window's register-file banks.
 
 Registers
 ---------

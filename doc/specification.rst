@@ -981,8 +981,8 @@ Manufacturing rules
 
 The rules script derives the three rules from the installed kit at every
 build. M6 and M7 have a pitch of 0.064 um, so every fourth track gives a
-period of 0.256 um, and on the 217.1 x 136.1 um outline 532 of 2,126 M6 tracks
-and 848 of 3,392 M7 tracks are reserved by routing obstructions. Clock trunk nets get a non-default rule of
+period of 0.256 um, and on the fixed outline 534 of 2,133 M6 tracks and 849 of
+3,393 M7 tracks are reserved by routing obstructions. Clock trunk nets get a non-default rule of
 double spacing (0.064 um) on M6 and M7.
 
 A trunk net is a clock net that reaches no register or macro clock pin: the
@@ -994,7 +994,8 @@ there. The global router overrates a double-spaced rule on nets held to two
 layers, so the rule is assigned after global routing and applies in detailed
 routing. The detailed router does not hold to the global router's layers: in
 the routed database of run ``full_pass_3`` it left 3,797 trunk runs on M2 to
-M5, which the rules report counts as violations. One site of padding on each side goes
+M5, which the rules report counts as violations, and 4,237 in that of run
+``full_pass_4``. One site of padding on each side goes
 to 228 masters: 46 flops, 20 clock gates and 162 cells with four or more
 signal inputs.
 
@@ -1063,7 +1064,10 @@ The grid script estimates the drop from the same breakdown: the spread from a
 bump (a disc fed at its centre), the spread from the macro and its back-to-back
 partner, the stacks, the macro's M4 pins, M5, the vias to M2 and the rails. On
 the fixed outline it gives 17.1 mV at the worst macro and 7.5 mV at the median
-cell. These figures rest on estimated macro power and are therefore estimates.
+cell. On the routed database of run ``full_pass_4`` the solver measured
+16.9 mV (2.42%) on VDD and 20.7 mV (2.95%) on VSS, both at register-file banks.
+The check of 3% passes, and the project's goal of 19 mV misses on VSS. These
+figures rest on estimated macro power and are therefore estimates.
 
 Clock trees
 ~~~~~~~~~~~
@@ -1092,7 +1096,10 @@ offset between the mean arrivals of ``cfg_clk`` and ``core_clk``. Both must be
 80 ps or less. On the routed database of run ``full_pass_3`` it reads 113.6 ps
 for the core clock, whose latest registers are W queue entries in the most
 crowded rows, 33.4 ps for the receive clock, 5.5 ps for ``cfg_clk`` and an
-offset of -3.1 ps.
+offset of -3.1 ps. On that of run ``full_pass_4``, with
+clock wires split at 50 um, it reads 121.4 ps for the core clock (86.3 ps
+estimated at the tree), 46.7 ps for the receive clock, 5.5 ps for ``cfg_clk``
+and an offset of -18.6 ps.
 
 The tree's estimate and extraction disagree in two directions. On the
 routed database of run ``full_pass_3``, timed once with the flow's estimate
@@ -1115,14 +1122,15 @@ Sizes
 
 The planned size of about 50,000 placed instances does not hold. At
 ``DESKEW_DEPTH`` 7, the smallest depth that meets the skew tolerance, the
-synthesized netlist of run ``full_pass_3`` holds 60,060 cells, among them
-18,777 flops and 509 clock gates. Placement holds 59,646 standard cells, and
-the routed block 69,614 with the tree, hold and repair cells (fillers, decaps
-and taps not counted). The difference is carried by the units themselves,
-mainly the master port's 48-entry W queue and the slave port's two 32-entry
-outstanding tables, each entry behind its own clock gate.
+synthesized netlist of run ``full_pass_4`` holds 61,468 cells (60,060 in
+``full_pass_3``, before the W register slice), among them 19,070 flops and
+510 clock gates. Placement holds 61,046 standard cells, and the routed block
+69,915 with the tree, hold and repair cells (fillers, decaps and taps not
+counted). The difference is carried by the units themselves, mainly the master
+port's 48-entry W queue and the slave port's two 32-entry outstanding tables,
+each entry behind its own clock gate.
 
-The table gives the routed block of run ``full_pass_3`` by unit and kind, as
+The table gives the routed block of run ``full_pass_4`` by unit and kind, as
 ``make cell-counts`` reports it. Flat synthesis keeps unit names only on
 registers and clock gates, so the script assigns every other logic cell to the
 unit of most of its neighbours. Tree, hold and repair cells are counted for the
@@ -1137,87 +1145,87 @@ block as a whole.
      - Logic
      - Total
    * - ``u_master_port``
-     - 9,105
-     - 69
-     - 8,019
-     - 17,193
+     - 9,398
+     - 70
+     - 8,998
+     - 18,466
    * - ``u_slave_port``
      - 3,839
      - 117
-     - 8,761
-     - 12,717
+     - 8,642
+     - 12,598
    * - ``u_window``
      - 1,461
      - 256
-     - 3,653
-     - 5,370
+     - 3,761
+     - 5,478
    * - ``u_deskew`` (nine lanes)
      - 1,944
      - 63
-     - 3,259
-     - 5,266
+     - 3,371
+     - 5,378
    * - ``u_link``
      - 667
      - 0
-     - 3,231
-     - 3,898
+     - 3,125
+     - 3,792
    * - ``u_destriper``
      - 300
      - 1
-     - 3,048
-     - 3,349
+     - 3,090
+     - 3,391
    * - ``u_checker``
      - 418
      - 2
-     - 1,631
-     - 2,051
+     - 1,676
+     - 2,096
    * - ``u_replay``
      - 199
      - 1
-     - 1,696
-     - 1,896
+     - 1,643
+     - 1,843
    * - ``u_arbiter``
      - 290
      - 0
-     - 1,135
-     - 1,425
+     - 1,251
+     - 1,541
    * - ``u_packer``
      - 214
      - 0
-     - 868
-     - 1,082
+     - 854
+     - 1,068
    * - ``u_regs``
      - 152
      - 0
-     - 565
-     - 717
+     - 549
+     - 701
    * - ``u_striper``
      - 180
      - 0
-     - 362
-     - 542
+     - 356
+     - 536
    * - reset synchronizers and other
      - 8
      - 0
-     - 25
-     - 33
+     - 38
+     - 46
    * - clock trees
      -
      -
-     - 5,319
-     - 5,319
+     - 4,706
+     - 4,706
    * - hold buffers
      -
      -
-     - 4,461
-     - 4,461
+     - 3,886
+     - 3,886
    * - repair and port buffers
      -
      -
-     - 4,295
-     - 4,295
+     - 4,389
+     - 4,389
    * - Total
-     - 18,777
-     - 509
-     - 50,328
-     - 69,614
+     - 19,070
+     - 510
+     - 50,335
+     - 69,915

@@ -125,3 +125,29 @@ What was not checked
   full geometry.
 - ``make handoff`` itself was not run again; the checks read the views it
   wrote for ``full_pass_3``.
+
+Views of full_pass_4
+--------------------
+
+``make handoff`` and ``make handoff-checks`` then ran on the routed database
+of run ``full_pass_4`` (RTL ``5e7d93f``, flow ``155c80c``), whose outline is the
+fixed 217.120 x 136.480 um. The model check compares the block without its
+OCV derates since commit ``127895f``, because ``write_timing_model`` ignores
+``set_timing_derate`` by design.
+
+=====================================  ======  ============================================
+Check                                  Result  Figures
+=====================================  ======  ============================================
+abstract pins (``handoff-pins``)       pass    1,442 pins, size 217.120 x 136.480 um in the
+                                               LEF, the database and the GDS
+top copies (``handoff-copies``)        pass    reserved tracks of all four copies on the
+                                               kit grid, pins where the specification says
+model timing, SS / TT                  fail    inputs agree to 0.0 ps; output hold in the
+                                               model optimistic by up to 11.0 / 9.3 ps on
+                                               core_clk and 26.7 / 17.4 ps on cfg_clk;
+                                               497 of 2,827 checks outside at SS
+bad cases                              fail    each as it must
+=====================================  ======  ============================================
+
+The output hold mismatch is not traced to an arc, and it stays open in
+``signoff/pending``.

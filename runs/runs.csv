@@ -8,3 +8,4 @@ full_pass_1,global route (detailed route stops: DRT-0255),-52.7,275.2,271.6,-148
 full_pass_2,detailed route (stopped: 1858 violations after 6 iterations),-71.0,245.2,253.4,-5180,-10.5,0,1858,13344.3,72803,"RTL 8b330eb, flow c02a455; macro pins on tracks, core skew 80.6 ps at the tree; figures at global route; runs/05_second_full_pass.rst"
 full_pass_3a,detailed route iteration 0 (stopped; tree compared only),-52.2,,,-1351,,0,,13400.2,74138,"RTL 8b330eb, flow 0a218d8, 8 threads; hold repair with BUFx2 (7,949 at the tree); figures at global route; runs/06_third_full_pass.rst"
 full_pass_3,signoff (whole run),-39.3,340.6,368.6,-976,-3.9,0,8,13080.3,69614,"RTL 8b330eb, flow 45a9824; placement of full_pass_3a, hold repair with HB4xp67, route alone on 14 threads, iterations 0 to 4; SIGNOFF FAIL with open rows only; runs/06_third_full_pass.rst"
+full_pass_4,signoff (whole run),19.8,,,0,-8.3,0,0,13155,69915,"RTL 5e7d93f, flow 155c80c; W register slice, fixed outline, grid E, clock wires split at 50 um; route 0 violations after 10 iterations (96 min); ECO stage stopped (1.26 M violations); setup is the worst of all clocks at SS; runs/08_fourth_full_pass.rst"

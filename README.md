@@ -14,145 +14,180 @@ signal inputs, and every fourth M6 and M7 track reserved).
 
 ![Routed layout of elvan_d2d](runs/layout.png)
 
-The picture shows the routed layout of run `full_pass_3`: the signal layers M2
-to M7 in grey, the M8 straps in blue and the M9 straps in red, the reorder
+The picture shows the routed layout of run `full_pass_4`: the signal layers M2
+to M7 in grey, the M8 and M9 supply mesh in light blue and red, the reorder
 window's two macro pairs center-west and the replay buffer's two pairs
-center-east in amber, the TSV keep-out hatched in the southeast corner, and the
-pin edges in green (west, north, and the south span west of the keep-out).
+center-east in amber, the TSV keep-out hatched in the southeast corner, and
+the pin edges in green (west, north, and the south span west of the keep-out).
 
-**The design is not signed off.** The third full pass (`full_pass_3`,
-`runs/06_third_full_pass.rst`) took the frozen RTL of commit `8b330eb` with
-the flow of commit `45a9824` from an empty build folder to a routed database
-and GDS, and `make signoff` ran the whole `signoff` command and the
-project's own checks on it. The verdict was `SIGNOFF FAIL`: ten checks
-failed only because their pending rows, written before any routed database
-existed, no longer matched a failure. Those rows are removed, and every item
-that failed stands in `signoff/pending` with its figure and cause; no run has
-been made with the new list yet. What stays open
-is setup (-39.3 ps) and hold (-3.9 ps), static IR drop (15.7% against 3%),
-8 routing violations with 2 shorts, clock pin slew in the W queue, core
-clock skew (113.6 ps against 80 ps) and trunk wiring below M6. Flow figures
-below come from that run's sign-off reports and own checks unless marked;
-the bench figures from the same run.
+**The block is not signed off.** The release run is `full_pass_4`
+(`runs/08_fourth_full_pass.rst`): the RTL of commit `5e7d93f` went from an
+empty build folder to a routed database and GDS with the flow of commit
+`155c80c`, whose flow files the release commit keeps unchanged, and `make
+signoff SIGNOFF_ARGS=--record` ran the whole `signoff` command and the
+project's own checks on it. Its verdict was `SIGNOFF FAIL` only because three
+pending rows written for `full_pass_3` (routing, IR drop, LVS) no longer
+matched a failure; they are removed, and a second run of the command on the
+same database with the new list, `make signoff-run`, gave the verdict in the
+last line of this paragraph. Setup, routing, DRC, LVS and the IR check now
+pass. Seven rows stay open, each in `signoff/pending` with its figure and
+cause: hold at FF (-8.3 ps on 26 W queue scan links), clock pin slew at TT
+(102.9 ps on 41 W queue pins), data slew (21 pins at SS), the project's IR
+goal of 19 mV (20.7 mV on VSS), core clock skew (121.4 ps), 4,237 trunk runs
+below M6, and the output hold of the Liberty models. Hand-off went on from
+this routed database. «VERDICT»
 
 ## Targets and results
 
+Figures come from run `full_pass_4` (RTL `5e7d93f`, flow `155c80c`), from its
+sign-off reports and own checks unless marked.
+
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 909 ps, setup slack >= 0 | -39.3 ps, 65 endpoints, TNS -976 ps; worst path `m_axi_wready` into a W queue clock-gate enable | `full_pass_3`, `signoff` slack |
-| Receive lane clock | 909 ps | +340.6 ps | `full_pass_3`, `signoff` slack |
-| AXI4-Lite clock | 1818 ps | +368.6 ps | `full_pass_3`, `signoff` slack |
-| Hold at SS, TT and FF | >= 0 | -3.9 ps at FF, 6 W queue scan links | `full_pass_3`, `signoff` slack |
-| Clock skew, each clock | 80 ps | core 113.6 ps, receive 33.4 ps, AXI4-Lite 5.5 ps (slow corner, extracted) | `full_pass_3`, `make clock-skew` |
-| `cfg_clk` to `core_clk` offset | 80 ps | -3.1 ps | `full_pass_3`, `make clock-skew` |
-| Clock pin slew at TT | 60 ps | 112.1 ps on 15 of 18,777 pins (W queue entries) | `full_pass_3`, `signoff` clocks |
-| Instances | about 50,000 | 69,614 standard cells, taps and fill aside (60,060 after synthesis) | `full_pass_3`, `scripts/utilization.py` |
-| Utilization at the start | 52% | 52.0% after placement; 58.2% routed | `full_pass_3`, `scripts/utilization.py` |
-| Outline | 1.6 : 1 | 217.1 x 136.1 um die | `full_pass_3` |
-| SLVT share | at most 32% | 0.57% | `full_pass_3`, `scripts/slvt_share.py` |
-| Write burst, 16 beats | 17.0 cycles | 17.00 | `full_pass_3`, bench run `workload` |
-| Two-way rate | reported | 1.709 beats per cycle | `full_pass_3`, bench run `workload` |
-| W credit loop | below 48 credits | 41 cycles | `full_pass_3`, bench run `workload` |
-| NAK recovery | 16 cycles | 9 | `full_pass_3`, bench run `crc_errors` |
-| Coverage | 90% of lines and branches | 99.9% of lines, 99.8% of branches (one exclusion) | `full_pass_3`, `signoff` coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | `full_pass_3`, `signoff` mutants |
-| Static IR drop | 19 mV (3%) | 97.6 mV (13.9%) on VDD, 110.2 mV (15.7%) on VSS | `full_pass_3`, `signoff` ir |
-| Power | reported | 85.5 mW on the bench workload | `full_pass_3`, `signoff` power |
-| Detailed routing | no violation | 8 violations, 2 of them shorts on M6 | `full_pass_3`, `signoff` routing |
-| DRC | no violation | none in the 62 of 308 windows that the deck ran on | `full_pass_3`, `signoff` drc |
-| Manufacturing rules report | zero violations | 0 shapes on reserved tracks, 0 padding violations, every trunk net with its rule; 3,797 trunk runs off M6 and M7 | `full_pass_3`, `make rules-report` |
-| Scan chains | 16, balanced within 10% per domain | 16 chains pass the shift simulation on the final netlist (1,304 to 1,305, 832 to 833, 152 flops) | `full_pass_3`, `make scan-sim` |
+| Setup at SS, TT and FF, every clock, func and shift | slack >= 0 at 1.1 GHz | +19.8 ps at SS (`u_deskew[5]` read select to `u_destriper.slot_words[88]`), +124.4 ps at TT, +176.5 ps at FF | `signoff` slack |
+| Hold at SS, TT and FF | >= 0 | +7.7 ps at SS, +2.0 ps at TT, -8.3 ps at FF on 26 W queue scan links (open) | `signoff` slack |
+| Clock skew, each clock | 80 ps | core 121.4 ps (open), receive 46.7 ps, AXI4-Lite 5.5 ps (slow corner, extracted) | `make clock-skew` |
+| `cfg_clk` to `core_clk` offset | 80 ps | -18.6 ps | `make clock-skew` |
+| Port register skew | a twentieth of the period | 25.7 ps core, 8.0 ps receive, 3.0 ps AXI4-Lite at SS | `signoff` clocks |
+| Clock pin slew at TT | 60 ps | 102.9 ps on 41 of 19,070 pins, W queue entries (open) | `signoff` clocks |
+| Data slew | 0.32 ns | 0.3495 ns on 21 pins at SS, 7 at TT and FF (open) | `signoff` electrical |
+| Instances | about 50,000 | 69,915 standard cells, taps and fill aside (61,468 after synthesis) | `make cell-counts`, `signoff` size |
+| Utilization at the start | 52% | 52.8% after placement, 58.5% routed | `make utilization` |
+| Outline | 1.6 : 1, at most 29,650 um2 | 217.120 x 136.480 um, 29,633 um2, fixed | `signoff` goals |
+| SLVT share | at most 32% | 0.43% | `make slvt-share` |
+| Write burst, 16 beats | 17.0 cycles | 17.00 | bench run `workload` |
+| Two-way rate | reported | 1.709 beats per cycle | bench run `workload` |
+| W credit loop | 43 cycles, below 48 credits | 42 cycles | bench run `workload` |
+| NAK recovery | 16 cycles | 9 | bench run `crc_errors` |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.8% of branches by the design's own bench (one exclusion) | `signoff` coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (default draw) | `signoff` mutants |
+| Static IR drop | 3% of 0.7 V per rail; goal 19 mV | VDD 16.9 mV (2.42%), VSS 20.7 mV (2.95%); goal open | `signoff` ir, goals |
+| Power | reported | 85.7 mW on the bench workload at TT, 60.8 mW of it in the macros | `signoff` power |
+| Detailed routing | no violation | 0 violations, 0 shorts | `signoff` routing |
+| DRC and LVS | no violation | DRC clean in the 62 of 308 windows that the deck ran on; LVS clean | `signoff` drc, lvs |
+| Manufacturing rules report | zero violations | 0 shapes on reserved tracks, 0 padding violations, every trunk net with its rule; 4,237 trunk runs off M6 and M7 (open) | `make rules-report` |
+| Scan chains | 16, balanced within 10% per domain | 16 chains pass the shift simulation on the final netlist (1,326 to 1,327, 832 to 833, 152 flops) | `make scan-sim` |
+| Hand-off views | checked | abstract pins and size, four copies in R0, MX, MY and R180 pass; Liberty output hold optimistic by up to 26.7 ps (open) | `make handoff-checks` |
 
 Timing is read with scan flops, clock gates, 5% OCV, the 10% macro derate
 and the uncertainties in. The SRAM macros have typical timing views only, so
 every figure that depends on them is an estimate, power and drop included.
 
+## Release 1.0
+
+The release is tagged `v1.0`. It hands off the routed block of `full_pass_4`,
+which is not signed off, with the open rows listed above.
+
+| View | File in `build/handoff/` |
+|---|---|
+| Layout | `elvan_d2d.gds` |
+| Abstract, with every reserved M6 and M7 track open | `elvan_d2d.lef` |
+| Netlist, without taps, fill and decaps | `elvan_d2d.v` |
+| Extracted parasitics | `elvan_d2d.spef` |
+| Constraints of each mode | `elvan_d2d_func.sdc`, `elvan_d2d_shift.sdc` |
+| Timing models at SS, TT and FF | `elvan_d2d_slow.lib`, `elvan_d2d_typical.lib`, `elvan_d2d_fast.lib` |
+
+To build them, run `make signoff` (or `make final`) and then `make handoff`
+and `make handoff-checks`. The views are build results and are not in the
+repository. `doc/integration.rst` tells the chip team how to place, clock,
+supply and test a copy. Known limits of the release:
+
+- Hold misses 8.3 ps at FF on 26 W queue scan links, so shift at the fast
+  corner is not safe until they are repaired.
+- The Liberty models leave out the block's own OCV (`write_timing_model`
+  ignores derates), and their output hold is optimistic by up to 11.0 ps on
+  `core_clk` outputs and 26.7 ps on `cfg_clk` outputs at SS. Time the top
+  flat with the block's netlist and SPEF, or add that margin.
+- Core clock skew (121.4 ps) and clock pin slew (102.9 ps at TT) miss their
+  limits in the W queue.
+- The clock trunks leave M6 and M7 in 4,237 runs, against the first
+  manufacturing rule.
+- The static drop on VSS is 20.7 mV, inside the 3% check but over the 19 mV
+  goal.
+
 ## RTL freeze
 
-The RTL is frozen at commit `8b330eb`. A later RTL change needs a reason from
-a report, a review or a failing test. Reasons on record: the sign-off timing
-of `full_pass_3` (and the global-route timing of `full_pass_1`) puts
-`m_axi_wready` into the W queue's clock-gate enables through the queue's
-bypass (`store_write` waits for the pop), 39 ps short; the global-route
-timing of `full_pass_2` a 14-gate sequence computation behind a long wire
-from the master port's R type register to `u_arbiter.tx_next_seq`.
-
-Changes after the freeze: the master port passes W beats through a
-two-place register slice between the W queue and the `m_axi_w` port, and
-counts bursts and pushes cleanup beats from registers, so that `m_axi_wready`
-reaches only flops. The reason is the setup class of `full_pass_3` from
-`m_axi_wready` into the W queue clock-gate enables. The W credit loop becomes
-25 to 43 cycles, and the workload run measures 42. No full pass has run on
-the change yet.
+The RTL was frozen at commit `8b330eb`. A later RTL change needs a reason
+from a report, a review or a failing test. One change has been made since:
+commit `5e7d93f` puts a two-place register slice between the W queue and the
+`m_axi_w` port, and counts bursts and pushes cleanup beats from registers, so
+that `m_axi_wready` reaches only flops (design review row 19). The reason was
+the setup class of `full_pass_3`, -39.3 ps from `m_axi_wready` through the W
+queue's bypass into its clock-gate enables. In `full_pass_4` setup passes, and
+`m_axi_wready` keeps +124.4 ps at TT into the port register. The W credit loop
+becomes 25 to 43 cycles, and the workload run measures 42. The global-route
+class of `full_pass_2` into `u_arbiter.tx_next_seq` has not come back.
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface description and design review table (`doc/`),
-  with the six cases of the second review: two fixed (payloads that look like
-  pattern flits, a wire stuck at one value), four shown to hold.
+- Specification, interface description, design review table and the
+  integration guide (`doc/`).
 - Two Murphi models of the link protocol and its pipeline (`make model`,
-  outside CI), and the flit reference model, which checks that all 222
-  pattern words fail the CRC.
-- Full-size RTL of every unit, frozen at `8b330eb`.
-- The testbench (twelve runs and one extra run), coverage 99.9% of lines and
-  99.8% of branches, mutants 30 of 30 and 20 of 20, the four-state check.
+  outside CI), and the flit reference model.
+- Full-size RTL of every unit, with the W register slice.
+- The testbench (twelve runs and one extra run), with the partner model's PB
+  refresh, SKIP flits in its own pattern streams and a second failing lane;
+  coverage 99.9% of lines and 99.8% of branches, mutants 30 of 30 and 20 of
+  20 on the default draw; the four-state check.
+- A fixed outline of 217.120 x 136.480 um that puts the reserved tracks of
+  copies in R0, MX, MY and R180 on one grid (`make handoff-copies` passes).
 - A routed database and GDS of the full block from `make` on an empty build
-  folder, and one whole `make signoff` on it (`full_pass_3`, commit
-  `45a9824`): lock, design, bench, coverage, mutants, gatesim, size, equiv,
-  rtl, structure, crossings, placement, macros, grid, power, parasitics,
-  corners, sdc, constrained, exceptions and drc pass their items.
-- Scan: 16 chains (13 core, 2 receive, 1 configuration; 1,304 to 1,305,
-  832 to 833 and 152 flops), stitched after global placement and regrouped
-  along the tree; the shift simulation passes on the final netlist.
-- Clock trees with balancing of the gated branches and the `cfg_clk` root
-  delay (offset -3.1 ps routed); hold repair on the HB4xp67 delay cell.
-- Macro pins on their M4 tracks; global routing with no overflow.
-- Utilization 58.2% and SLVT share 0.57% on the routed database.
-- `make handoff` writes the GDS, an abstract LEF with the reserved M6 and M7
-  tracks left open (532 and 848, checked), the netlist, SPEF, the mode SDCs
-  and a Liberty model per corner, each corner in a session of its own; it has
-  run on the routed database of `full_pass_3`. The views are build results
-  and are not committed.
-- CI (`make ci`) passes on commit `e1060a8` in a fresh clone, in about 20
-  minutes on 8 threads.
+  folder (`full_pass_4`), with setup met at every corner, 0 routing
+  violations, DRC and LVS clean, and the IR check passed on both rails with a
+  grid sized from the solver's breakdown.
+- Scan: 16 chains (13 core, 2 receive, 1 configuration), stitched after
+  global placement and regrouped along the tree, every `scan_out` buffered;
+  the shift simulation passes on the final netlist.
+- Utilization 58.5% and SLVT share 0.43% on the routed database.
+- `make handoff` and `make handoff-checks` on the routed database: the
+  abstract's pins and size agree with the database and the GDS, and four
+  copies keep their reserved tracks on the kit's grid.
+- CI (`make ci`) passes in a fresh clone of commit `3ac9dab` in 21.7 minutes
+  on 8 threads, beside a detailed route. «CI»
 
 Open (each listed in `signoff/pending`):
-- Setup -39.3 ps on `m_axi_wready` into W queue clock-gate enables (65
-  endpoints), hold -3.9 ps on 6 W queue scan links.
-- Static IR drop of 13.9% on VDD and 15.7% on VSS against 3%, worst at the
-  reorder window macros. The median cell sees 32 mV on VDD and 34 mV on VSS,
-  so the grid as a whole is too weak; its script had estimated under 6 mV.
-- 8 routing violations, two of them M6 shorts between W queue entry clock
-  nets, which LVS also finds; the route stage of `full_pass_3` stopped after
-  its fifth iteration (iterations 0 to 4).
-- Core clock skew 113.6 ps against 80 ps, and clock pin slew at TT of
-  112.1 ps against 60 ps on 15 W queue entry flops.
-- Data slew over 0.32 ns on 45 to 62 pins a corner, and four `scan_out`
-  ports driven straight from a chain flop; commit `a35692b` gives every
-  `scan_out` a buffer, tried through placement only.
-- The rules report finds 3,797 trunk wire runs off M6 and M7: the detailed
-  router leaves the global router's M6 and M7 guides for lower layers.
-- No timing ECO on the routed database yet. A draft stage repaired setup
-  and hold on the extracted database (7 resized cells, one buffer, 137 delay
-  cells), but its detailed route of the 310 changed nets reported 2.7 million
-  violations in its first iteration and was stopped; it is not in the flow.
+- Hold -8.3 ps at FF on 26 W queue scan links. The ECO stage (`make eco`,
+  `ECO=1`) repairs them on the extracted database, but its detailed route of
+  the changed nets reports 1.26 million violations at 30% of its first
+  iteration, so it is off by default. A swap of the launching flops to RVT
+  would need RVT in the flow's libraries.
+- Clock pin slew at TT (102.9 ps on 41 pins) and core clock skew (121.4 ps),
+  both in the W queue, where each entry's 145 flops spread over the whole
+  queue and the 48 gated entry trees overlap in rows 86 to 92% covered.
+- Data slew over 0.32 ns on 21 pins at SS.
+- The IR goal of 19 mV: 20.7 mV on VSS. The M8 and M9 mesh is at its widest
+  legal fill; M9 straps of 2.0 um gave 18.6 mV on a copy and are not yet in
+  the flow.
+- 4,237 trunk runs off M6 and M7. Three methods were tried
+  (`runs/08_fourth_full_pass.rst`); the one that works in a window stops in
+  OpenROAD 26Q2 with a crash or DRT-0218.
+- The Liberty models' output hold (up to 26.7 ps optimistic on `cfg_clk`
+  outputs, 11.0 ps on `core_clk` outputs).
 
 ## Known weaknesses
 
-- The block holds 69,614 standard cells against the planned 50,000; hold
-  delay cells and clock buffers are about a tenth of them.
+- The block holds 69,915 standard cells against the planned 50,000; tree,
+  hold and repair cells are 12,981 of them (`make cell-counts`).
+- The grid script draws M5 straps at the window macros' edges that cross no
+  macro pin and lose their only stacks near reserved tracks; the final stage
+  takes these 8 straps off (PSM-0069 otherwise), but the grid script should
+  not draw them.
 - Cells cover 86 to 92% of the rows in the W queue region above the east
   replay macros after the tree, against 58% on average; the clock skew, clock
-  pin slew, shorts and scan-link hold misses all sit there.
-- The route stage runs detailed routing on 14 threads alone, bounded since
-  commit `45a9824`; `full_pass_3` ran iterations 0 to 4, and the bound is now
-  iterations 0 to 10, not yet tried.
+  pin slew and scan-link hold misses all sit there.
+- The route stage runs detailed routing on 14 threads alone, bounded at
+  iterations 0 to 10; `full_pass_4` reached 0 violations after iteration 10
+  (25,876, 3,363, 2,333, 35 and 11 after iterations 0 to 4) in 96 minutes.
+- The ECO stage is not in the default flow: its detailed route blows up in
+  the W queue rows (1,262,636 violations at 30% of the first iteration, as in
+  its draft), and the cause is not found.
 - The abstract's stripes on M6 and M7 are wider than 0.032 um, so a router
   that applies the wide-metal spacing to them sees too little room beside a
   reserved track; the metal of the block itself keeps the minimum spacing.
-- The hand-off Liberty models carry no timing exception, so the top must
-  give `scan_en` and `test_mode` their five-cycle multicycle itself.
+- The hand-off Liberty models carry no timing exception and no OCV, so the
+  top must give `scan_en` and `test_mode` their five-cycle multicycle and
+  derate the block's arcs itself.
 - The place stage runs no `global_connect`, so the placed database leaves the
   supply pins of 1,452 repair buffers on no net until the clock tree step
   connects them. CI's supply check reads the global placement, before repair.
@@ -188,9 +223,8 @@ Open (each listed in `signoff/pending`):
   twice, so the `skew_offset` run holds each lane the latest for 1,000
   cycles with the lane clock 5000 ppm slow, which empties the FIFO five
   times.
-- CI took 26 minutes on the last landing, over its 20-minute aim, since it
-  runs the flow through detailed placement; clones on 8 threads took 17 and
-  20.
+- CI runs the flow through detailed placement, which is most of its time;
+  the bench checks now run beside it.
 - The mutant figures above are for the default draw. A second draw
   (`--seed 2`) caught 21 of 30 and 16 of 20. The runs then gained a split
   TRAIN block, a link drop with write data held at `m_axi`, twelve writes
@@ -222,7 +256,10 @@ for `make model` only.
 | `make place` | synthesis, floorplan, power grid, rules and placement, with reports and the picture |
 | `make cts`, `make global-route`, `make route`, `make final` | the clock trees, routing and the final database with GDS, each stage kept and rerun only when its inputs change |
 | `make signoff` | the flow to GDS, the whole `signoff` run and the project's own checks beside it (`SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`) |
+| `make eco ECO=1` | the timing ECO on the routed database (off by default, see the open rows) |
 | `make layout-picture` | `runs/layout.png` from the GDS |
+| `make cell-counts` | cells of the routed database by unit and kind |
+| `make handoff-checks` | the checks of the hand-off views, each with its bad case |
 | `make handoff` | the hand-off views in `build/handoff/` from the final database: GDS, abstract LEF, netlist, SPEF, the SDC of each mode and a Liberty model at the slow, typical and fast corners. The abstract blocks M6 and M7 in stripes that leave every reserved track open, and the target reads them back to check this (`make handoff-bad-case` widens one stripe over a track, and the check must fail) |
 | `make scan-sim` | scan shift simulation through all 16 chains (`SCAN_NETLIST=` a netlist or database) |
 | `make bench` | `signoff run signoff/elvan_d2d.toml --only lock,design,bench` |
@@ -236,6 +273,8 @@ a link.
 
 ## Documents
 
+- `doc/integration.rst`: how to place, clock, constrain, supply and test a
+  copy in the base-die top.
 - `doc/specification.rst`: the function, protocol, pipeline, memories, clocks
   and floorplan.
 - `doc/interface.rst`: ports, registers and the conditions on the attached
