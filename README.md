@@ -28,14 +28,15 @@ signoff SIGNOFF_ARGS=--record` ran the whole `signoff` command and the
 project's own checks on it. Its verdict was `SIGNOFF FAIL` only because three
 pending rows written for `full_pass_3` (routing, IR drop, LVS) no longer
 matched a failure; they are removed, and a second run of the command on the
-same database with the new list, `make signoff-run`, gave the verdict in the
-last line of this paragraph. Setup, routing, DRC, LVS and the IR check now
+same database with the new list, `make signoff-run`, gave `SIGNOFF OPEN
+elvan_d2d (not signed off): 25 passed; open: slack, clocks, electrical,
+goals`. Setup, routing, DRC, LVS and the IR check now
 pass. Seven rows stay open, each in `signoff/pending` with its figure and
 cause: hold at FF (-8.3 ps on 26 W queue scan links), clock pin slew at TT
 (102.9 ps on 41 W queue pins), data slew (21 pins at SS), the project's IR
 goal of 19 mV (20.7 mV on VSS), core clock skew (121.4 ps), 4,237 trunk runs
 below M6, and the output hold of the Liberty models. Hand-off went on from
-this routed database. «VERDICT»
+this routed database.
 
 ## Targets and results
 
@@ -143,8 +144,9 @@ Closed:
 - `make handoff` and `make handoff-checks` on the routed database: the
   abstract's pins and size agree with the database and the GDS, and four
   copies keep their reserved tracks on the kit's grid.
-- CI (`make ci`) passes in a fresh clone of commit `3ac9dab` in 21.7 minutes
-  on 8 threads, beside a detailed route. «CI»
+- CI (`make ci`) passes in fresh clones of commit `3ac9dab` (21.7 minutes on
+  8 threads, beside a detailed route) and of commit `e73cb06` (26.9 minutes,
+  beside a sign-off run); the later commits change documents only.
 
 Open (each listed in `signoff/pending`):
 - Hold -8.3 ps at FF on 26 W queue scan links. The ECO stage (`make eco`,
