@@ -191,11 +191,12 @@ but its detailed route again blew up in the W queue rows::
       Completing 30% with 1262636 violations.
 
 with 19.7 GB in use, and it was stopped. The cause is not found, so ``final``
-follows ``route`` unless ``ECO=1``. One lead is in its log: the stage's global
-route ran without the project's layer adjustments and clock layers
-(``GRT-0022 Global adjustment: 0%``) and handed the router 900,785 guides,
-about as many as the whole block's route, so the guides of the kept nets need
-not match their wires. A hold repair by swapping the 24
+follows ``route`` unless ``ECO=1``. The stage's global route runs without the
+project's layer adjustments and clock layers and hands the router 900,785
+guides, about as many as the whole block's route. A rerun on a copy with the
+adjustments and clock layers of the route stage set before that global route
+gave the same 900,785 guides and exactly the same 1,262,636 violations at 30%
+of the first iteration, so that is not the cause. A hold repair by swapping the 24
 launching flops of the failing links to RVT (same footprint, no rerouting)
 was tried next; it cannot run, because the flow loads only the LVT and SLVT
 libraries (``STA-0354 cell 'SDFHx1_ASAP7_75t_R' not found``).
