@@ -147,7 +147,10 @@ route: global-route
 # leaves alone, so a rerun starts again from the routed database. Like the route stage it runs alone: each
 # of the router's first three iterations still visits the whole block, and its memory grows past 13 GB
 # within the first fifth of the first iteration.
-ECO_SETTINGS := NUM_CORES=14 ECO_ROUTE_END_ITERATION=4 ECO_ROUTE_ATTEMPTS=5
+# The stage's own extraction read setup 5 ps better than sign-off's on full_pass_5 (-4.6 against -9.6 ps at
+# SS), so setup is repaired with 10 ps to spare.
+ECO_SETTINGS := NUM_CORES=14 ECO_ROUTE_END_ITERATION=10 ECO_ROUTE_ATTEMPTS=5 SETUP_SLACK_MARGIN=10 \
+	ECO_FAR_LOAD_BUFFER=BUFx4f_ASAP7_75t_L
 
 eco: route
 	$(call stage,eco,$(STAMPS)/route flow/eco.tcl flow/rules.tcl flow/back_end.mk,$(BASE_DONT_USE) $(ECO_SETTINGS),\
