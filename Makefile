@@ -118,9 +118,9 @@ picture:
 
 CTS_INPUTS := $(STAMPS)/place flow/cts.tcl flow/clone_gates.tcl flow/balance_clocks.tcl flow/scan_reorder.tcl flow/rules.tcl flow/back_end.mk $(SDC_INPUTS)
 ROUTE_INPUTS := $(STAMPS)/cts flow/before_global_route.tcl flow/macro_pin_edges.tcl flow/after_global_route.tcl flow/rules.tcl flow/back_end.mk
-# The ECO stage runs only with ECO=1: in full_pass_4 its detailed route of the 407 changed nets reported
-# 1,262,636 violations at 30% of its first iteration, as its draft had, and was stopped
-ECO ?= 0
+# The timing ECO on the routed database runs by default; ECO=0 takes the routed database as it is. On
+# full_pass_5 its reroute of 232 changed nets reached 0 violations in its third attempt (89 minutes in all).
+ECO ?= 1
 ROUTED_STAGE := $(if $(filter 1,$(ECO)),eco,route)
 FINAL_INPUTS := $(STAMPS)/$(ROUTED_STAGE) flow/before_final_report.tcl flow/back_end.mk
 
