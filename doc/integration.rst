@@ -7,8 +7,11 @@ field. This page tells you how to place, clock, constrain, supply and test a
 copy in the top. The function is in the Elvan-D2D specification, and the ports
 and registers are in the Elvan-D2D interface description.
 
-Every figure below comes from run ``full_pass_5`` (RTL commit ``5e7d93f``,
-flow commit ``b38e18b``) unless stated. The block is not signed off, and the
+Every figure below comes from run ``full_pass_5_eco`` unless stated: run
+``full_pass_5`` (RTL commit ``5e7d93f``, flow commit ``b38e18b``) continued by
+the ECO stage of commit ``c18137b``, which added hold and slew buffers and
+rerouted 232 data nets but left the clock trees as they were, so the clock
+figures are those of ``full_pass_5``. The block is not signed off, and the
 figures marked as changing will move with the next full pass. The two SRAM
 macros have typical timing views only, so every timing, power and drop
 figure that depends on them is an estimate.
@@ -172,7 +175,7 @@ and the forwarded clock and its lanes must reach the pins matched. If you time t
 Liberty model with propagated clocks, the model adds its insertion delay
 itself, and you then set the external delays at the block's pins as the
 budget plus this latency (inputs) or minus it (outputs). The figures are
-those of run ``full_pass_5``. The core tree skew is 103.3 ps against 80 ps
+those of run ``full_pass_5_eco``. The core tree skew is 103.1 ps against 80 ps
 and is open, so these arrivals will change with the next pass.
 
 Timing models
@@ -197,7 +200,7 @@ its own cells.
 
 ``make handoff-model-timing`` compares every port's setup and hold slack in
 a one-instance top through both views with the block's own at SS, TT and FF.
-On the views of ``full_pass_5`` all 2,827 checks of each corner agree to
+On the views of ``full_pass_5_eco`` all 2,827 checks of each corner agree to
 0.0 ps. At other loads the output tables follow the
 tool's slope for the driving cell alone: with 20 fF at SS, setup on
 ``m_axi_wstrb[4]`` was optimistic by 4.9 ps and hold pessimistic by 5.0 ps.
@@ -336,7 +339,7 @@ tracks an origin of 0.004 um, or reach the pins with off-track access.
 
 ``make handoff-copies`` places four copies of the abstract in these
 orientations and checks the table. It passes on the views of run
-``full_pass_5``.
+``full_pass_5_eco``.
 
 Power
 -----
@@ -355,7 +358,7 @@ out. If your bumps are sparser, the drop inside the block grows.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run ``full_pass_5``)
+   * - Figure (run ``full_pass_5_eco``)
      - Value
      - Status
    * - Power, bench workload at TT

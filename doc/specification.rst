@@ -1141,7 +1141,8 @@ synthesized netlist of run ``full_pass_5`` holds 61,468 cells (60,060 in
 ``full_pass_3``, before the W register slice), among them 19,070 flops and
 510 clock gates. Placement holds 61,182 standard cells, and the routed block
 73,275 with the 976 clock gate copies and the tree, hold and repair cells
-(fillers, decaps and taps not counted; 69,915 in ``full_pass_4``). The difference is carried by the units themselves, mainly the master
+(fillers, decaps and taps not counted; 69,915 in ``full_pass_4``). The ECO stage of run ``full_pass_5_eco`` adds 102 hold
+buffers and 11 other buffers, for 73,388 in all. The difference is carried by the units themselves, mainly the master
 port's 48-entry W queue and the slave port's two 32-entry outstanding tables,
 each entry behind its own clock gate.
 

@@ -14,46 +14,48 @@ signal inputs, and every fourth M6 and M7 track reserved).
 
 ![Routed layout of elvan_d2d](runs/layout.png)
 
-The picture shows the routed layout of run `full_pass_5`: the signal layers M2
+The picture shows the routed layout of run `full_pass_5_eco`: the signal layers M2
 to M7 in grey, the M8 and M9 supply mesh in light blue and red, the reorder
 window's two macro pairs center-west and the replay buffer's two pairs
 center-east in amber, the TSV keep-out hatched in the southeast corner, and
 the pin edges in green (west, north, and the south span west of the keep-out).
 
-**The block is not signed off.** The release run is `full_pass_5`
-(`runs/09_fifth_full_pass.rst`): the RTL of commit `5e7d93f` went from an
-empty build folder to a routed database and GDS with the flow of commit
-`b38e18b`, and `make signoff SIGNOFF_ARGS=--record` ran the whole `signoff`
-command and the project's own checks on it. That first run stopped the drop
-check because the committed supply points still lay on the previous grid's
-straps. With the points rewritten from the floorplan and the pending list
-renewed (commit `d19c634`), a second run of the command on the same database,
-`make signoff-run`, gave `SIGNOFF OPEN elvan_d2d (not signed off): 26 passed;
-open: slack, electrical, goals`. Clock pin slew, routing, DRC, LVS and the IR
-check pass. Six rows stay open, each in `signoff/pending` with its figure
-and cause: setup at SS (-9.6 ps on 15 endpoints from `m_axi_wready`), hold
-at FF (-5.1 ps on three replay macro inputs), data slew on 9 pins at FF, the
-project's IR goal of 19 mV (19.7 mV on VSS), core clock skew (103.3 ps), and
-5,557 trunk runs below M6. Hand-off went on from this routed database.
+**The block is not signed off.** The release run is `full_pass_5_eco`
+(`runs/10_eco_pass.rst`): run `full_pass_5` (`runs/09_fifth_full_pass.rst`)
+took the RTL of commit `5e7d93f` from an empty build folder to a routed
+database with the flow of commit `b38e18b`; on a copy of its build folder,
+`make signoff ECO=1` with the flow of commit `c18137b` kept the stages up to
+routing (their inputs unchanged by content), ran the ECO stage, the final
+stage and the sign-off, and `make signoff-run SIGNOFF_ARGS=--record` ran the
+command again once the pending rows that no longer failed were removed
+(commit `17cc910`). It gave `SIGNOFF OPEN elvan_d2d (not signed off): 27
+passed; open: goals`. Setup, hold, data slew, clock pin slew, routing, DRC,
+LVS and the IR check pass. Three rows stay open, each in `signoff/pending`
+with its figure and cause, and each missed by three or more different
+attempts: the project's IR goal of 19 mV (19.7 mV on VSS; the 3% check
+passes), core clock skew (103.1 ps against 80 ps, an own check) and 5,557
+trunk runs below M6 (the rules report, an own check). Hand-off went on from
+this routed database.
 
 ## Targets and results
 
-Figures come from run `full_pass_5` (RTL `5e7d93f`, flow `b38e18b`), from its
-sign-off reports and own checks unless marked.
+Figures come from run `full_pass_5_eco` (RTL `5e7d93f`, flow `b38e18b` to
+routing, ECO stage of `c18137b`), from its sign-off reports and own checks
+unless marked.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup at SS, TT and FF, every clock, func and shift | slack >= 0 at 1.1 GHz | -9.6 ps at SS on 15 endpoints, `m_axi_wready` into the W register slice (open); +96.6 ps at TT, +144.8 ps at FF | `signoff` slack |
-| Hold at SS, TT and FF | >= 0 | +3.4 ps at SS, +3.3 ps at TT, -5.1 ps at FF on 3 replay macro inputs (open) | `signoff` slack |
-| Clock skew, each clock | 80 ps | core 103.3 ps (open), receive 29.8 ps, AXI4-Lite 6.0 ps (slow corner, extracted) | `make clock-skew` |
+| Setup at SS, TT and FF, every clock, func and shift | slack >= 0 at 1.1 GHz | +6.6 ps at SS, +121.8 ps at TT, +178.5 ps at FF (-9.6 ps at SS before the ECO stage) | `signoff` slack |
+| Hold at SS, TT and FF | >= 0 | +10.9 ps at SS, +9.2 ps at TT, +4.5 ps at FF (-5.1 ps at FF before the ECO stage) | `signoff` slack |
+| Clock skew, each clock | 80 ps | core 103.1 ps (open), receive 29.9 ps, AXI4-Lite 6.0 ps (slow corner, extracted) | `make clock-skew` |
 | `cfg_clk` to `core_clk` offset | 80 ps | -1.8 ps | `make clock-skew` |
 | Port register skew | a twentieth of the period | 38.6 ps core, 6.1 ps receive, 2.7 ps AXI4-Lite at SS | `signoff` clocks |
-| Clock pin slew at TT | 60 ps | 47.4 ps, 0 of 19,070 pins over | `signoff` clocks |
-| Data slew | 0.32 ns | 0.3041 ns at SS, 0.3105 ns at TT; 0.3269 ns on 9 pins at FF, all SE pins of W queue clock gate copies (open) | `signoff` electrical |
-| Instances | about 50,000 | 73,275 standard cells, taps and fill aside (61,468 after synthesis) | `make cell-counts`, `signoff` size |
+| Clock pin slew at TT | 60 ps | 47.5 ps, 0 of 19,070 pins over | `signoff` clocks |
+| Data slew | 0.32 ns | 0.2871 ns at SS, 0.2924 ns at TT, 0.3079 ns at FF, 0 pins over (9 pins over at FF before the ECO stage) | `signoff` electrical |
+| Instances | about 50,000 | 73,388 standard cells, taps and fill aside (61,468 after synthesis) | `make cell-counts`, `signoff` size |
 | Utilization at the start | 52% | 52.9% after placement, 62.0% routed | `make utilization` |
 | Outline | 1.6 : 1, at most 29,650 um2 | 217.120 x 136.480 um, 29,633 um2, fixed | `signoff` goals |
-| SLVT share | at most 32% | 0.27% | `make slvt-share` |
+| SLVT share | at most 32% | 0.30% | `make slvt-share` |
 | Write burst, 16 beats | 17.0 cycles | 17.00 | bench run `workload` |
 | Two-way rate | reported | 1.709 beats per cycle | bench run `workload` |
 | W credit loop | 43 cycles, below 48 credits | 42 cycles | bench run `workload` |
@@ -62,7 +64,7 @@ sign-off reports and own checks unless marked.
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (default draw) | `signoff` mutants |
 | Static IR drop | 3% of 0.7 V per rail; goal 19 mV | VDD 16.0 mV (2.29%), VSS 19.7 mV (2.82%); goal open | `signoff` ir, goals |
 | Power | reported | 90.6 mW on the bench workload at TT, 60.7 mW of it in the macros | `signoff` power |
-| Detailed routing | no violation | 0 violations, 0 shorts | `signoff` routing |
+| Detailed routing | no violation | 0 violations, 0 shorts (the ECO stage's reroute too) | `signoff` routing |
 | DRC and LVS | no violation | DRC clean in the 62 of 308 windows that the deck ran on; LVS clean | `signoff` drc, lvs |
 | Manufacturing rules report | zero violations | 0 shapes on reserved tracks, 0 padding violations, every trunk net with its rule; 5,557 trunk runs off M6 and M7 (open) | `make rules-report` |
 | Scan chains | 16, balanced within 10% per domain | 16 chains pass the shift simulation on the final netlist | `make scan-sim` |
@@ -72,11 +74,12 @@ Timing is read with scan flops, clock gates, 5% OCV, the 10% macro derate
 and the uncertainties in. The SRAM macros have typical timing views only, so
 every figure that depends on them is an estimate, power and drop included.
 
-## Release 1.1
+## Release 1.2
 
-The release is tagged `v1.1`. It hands off the routed block of `full_pass_5`,
-which is not signed off, with the open rows listed above. Release `v1.0`
-handed off `full_pass_4`.
+The release is tagged `v1.2`. It hands off the routed block of
+`full_pass_5_eco`, which is not signed off: the IR goal, core clock skew and
+the trunk rule stay open, as listed above. Release `v1.1` handed off
+`full_pass_5` and `v1.0` `full_pass_4`.
 
 | View | File in `build/handoff/` |
 |---|---|
@@ -88,21 +91,18 @@ handed off `full_pass_4`.
 | Timing models at SS, TT and FF, latest clock-to-output (read with `-max`) | `elvan_d2d_slow.lib`, `elvan_d2d_typical.lib`, `elvan_d2d_fast.lib` |
 | The same with the earliest clock-to-output (read with `-min`) | `elvan_d2d_slow_min.lib`, `elvan_d2d_typical_min.lib`, `elvan_d2d_fast_min.lib` |
 
-To build them, run `make signoff` (or `make final`) and then `make handoff`
-and `make handoff-checks`. The views are build results and are not in the
+To build them, run `make signoff` (or `make final`; both include the ECO
+stage) and then `make handoff` and `make handoff-checks`. The views are build results and are not in the
 repository. `doc/integration.rst` tells the chip team how to place, clock,
 supply and test a copy. Known limits of the release:
 
-- Setup misses 9.6 ps at SS from `m_axi_wready` into the W register slice,
-  so that input is about 10 ps tighter than its budget.
-- Hold misses 5.1 ps at FF on three data inputs of one replay buffer macro.
-- Nine SE pins of W queue clock gate copies see 0.327 ns of slew at FF,
-  against 0.32 ns.
+- Hold at FF has 4.5 ps to spare, on a W queue scan link; setup at SS
+  6.6 ps, from `m_axi_arready` into a clock gate copy of the AR queue.
 - The Liberty models leave out the block's own OCV (`write_timing_model`
   ignores derates), and their output tables are exact at the constraints'
   10 fF load only. A top that reads only the `-max` views is optimistic for
   output hold.
-- Core clock skew is 103.3 ps against 80 ps.
+- Core clock skew is 103.1 ps against 80 ps.
 - The clock trunks leave M6 and M7 in 5,557 runs, against the first
   manufacturing rule.
 - The static drop on VSS is 19.7 mV, inside the 3% check but over the 19 mV
@@ -118,9 +118,10 @@ that `m_axi_wready` reaches only flops (design review row 19). The reason was
 the setup class of `full_pass_3`, -39.3 ps from `m_axi_wready` through the W
 queue's bypass into its clock-gate enables. The W credit loop becomes 25 to
 43 cycles, and the workload run measures 42. In `full_pass_5`, `m_axi_wready`
-misses setup at SS by 9.6 ps into that slice, whose registers are clocked
+missed setup at SS by 9.6 ps into that slice, whose registers are clocked
 77 ps ahead of the budget's reference register; this is a clock skew and
-fan-out class, not a logic one, and the RTL is unchanged.
+fan-out class, not a logic one, and the RTL is unchanged. The ECO stage
+closed it (`full_pass_5_eco`, +6.6 ps).
 
 ## What is closed and what is open
 
@@ -140,10 +141,15 @@ Closed:
   folder (`full_pass_5`), with 0 routing violations, DRC and LVS clean, the IR
   check passed on both rails, and clock pin slew within 60 ps at TT after the
   W queue's clock gates were copied next to their registers.
+- Setup, hold and data slew at every corner and in both modes, by the ECO
+  stage on that routed database (`full_pass_5_eco`): 102 hold buffers, one
+  buffer among the far loads of the W queue test enable, 20 resized cells,
+  and a reroute of the 232 changed nets to 0 violations. The stage runs by
+  default between `route` and `final`.
 - Scan: 16 chains (13 core, 2 receive, 1 configuration), stitched after
   global placement and regrouped along the tree, every `scan_out` buffered;
   the shift simulation passes on the final netlist.
-- Utilization 62.0% and SLVT share 0.27% on the routed database.
+- Utilization 62.0% and SLVT share 0.30% on the routed database.
 - `make handoff` and `make handoff-checks` on the routed database: the
   abstract's pins and size agree with the database and the GDS, four copies
   keep their reserved tracks on the kit's grid, and the two-sided Liberty
@@ -153,24 +159,12 @@ Closed:
   machine beside one ECO trial; later commits change documents only.
 
 Open (each listed in `signoff/pending`):
-- Setup -9.6 ps at SS on 15 endpoints from `m_axi_wready` into the W
-  register slice: its registers are clocked 77 ps ahead of the budget's
-  reference register, and `m_axi_wready` reaches them through one 67-load net
-  (150 ps of wire).
-- Hold -5.1 ps at FF on three inputs of `u_replay.u_bank3.u_ram`, against the
-  macro's 50 ps hold. The W queue scan links of `full_pass_4` now pass. The
-  ECO stage (`make eco`, `ECO=1`) repairs such misses on the extracted
-  database, but its detailed route of the changed nets does not finish clean:
-  as committed it reached 1.26 million violations in the first iteration on
-  `full_pass_4`, and a reworked draft, not yet in the repository, ended there
-  with 1,297 and, in a longer run, 6 violations after about 80 minutes. The
-  stage is therefore off by default.
-- Data slew over 0.32 ns on 9 SE pins of W queue clock gate copies at FF
-  (0.3269 ns), on the test enable net that now reaches 976 more gates.
-- The IR goal of 19 mV: 19.7 mV on VSS. Grids A, C, E and E2 were tried, and
-  E2 has M9 at the deck's widest strap.
-- Core clock skew 103.3 ps (121.4 ps in `full_pass_4`), estimated at 72.5 ps
-  by the tree step.
+- The IR goal of 19 mV: 19.7 mV on VSS at a reorder window macro. Grids A,
+  C, E and E2 were tried, and E2 has M9 at the deck's widest strap; the 3%
+  check passes on both rails.
+- Core clock skew 103.1 ps (121.4 ps in `full_pass_4`), estimated at 72.5 ps
+  by the tree step; the spread runs from the slave port's read-entry
+  registers (365.6 ps) to the W queue's (468.7 ps).
 - 5,557 trunk runs off M6 and M7. The gate copies doubled the trunk nets.
   Three methods were tried (`runs/08_fourth_full_pass.rst`); the one that
   works in a window stops in OpenROAD 26Q2 with a crash or DRT-0218.
@@ -178,19 +172,19 @@ Open (each listed in `signoff/pending`):
 A row may stay open once three different, well-founded attempts have missed it.
 Rows that have not had three are marked "no".
 
-| Open row | Attempts so far | Three? | Best figure |
+| Row | Attempts | Three? | Best figure |
 |---|---|---|---|
-| Setup at SS | the W register slice closed the earlier class; this class (`m_axi_wready` into the slice) is new in `full_pass_5` | no | +19.8 ps (`full_pass_4`), -9.6 ps now |
-| Hold at FF | repair at the tree on delay cells at both corners; the ECO stage; a swap to RVT (not possible, no RVT in the flow) | yes | -5.1 ps (`full_pass_5`) |
-| Data slew | a 20% slew margin; a buffer on every `scan_out`; the class moved to the gate copies' SE pins | no | 9 pins at FF only (`full_pass_5`) |
-| IR goal | grids A, C, E and E2 | yes | 19.7 mV (`full_pass_5`) |
-| Core skew | clock wires split at 50 um; smaller clusters with 30 um splitting (trial, 201.5 ps estimated); gate copies with a wide W queue | yes | 103.3 ps (`full_pass_5`) |
+| Setup at SS (closed) | the W register slice closed the earlier class; repair at the tree and global route; the ECO stage with a 10 ps margin | closed | +6.6 ps (`full_pass_5_eco`) |
+| Hold at FF (closed) | repair at the tree on delay cells at both corners; the ECO stage, whose reroute now finishes | closed | +4.5 ps (`full_pass_5_eco`) |
+| Data slew (closed) | a 20% slew margin; a buffer on every `scan_out`; a buffer among the far loads in the ECO stage | closed | 0.3079 ns at FF (`full_pass_5_eco`) |
+| IR goal | grids A, C, E and E2 | yes | 19.7 mV (`full_pass_5`, `full_pass_5_eco`) |
+| Core skew | clock wires split at 50 um; smaller clusters with 30 um splitting (trial, 201.5 ps estimated); gate copies with a wide W queue | yes | 103.1 ps (`full_pass_5_eco`) |
 | Trunk runs | the global router's clock layers; guides lifted to M6 and M7; a trunk-first route (crashes in OpenROAD 26Q2) | yes | 4,237 (`full_pass_4`), 5,557 now |
 
 ## Known weaknesses
 
-- The block holds 73,275 standard cells against the planned 50,000; tree,
-  hold and repair cells are 15,158 of them and the clock gate copies 976
+- The block holds 73,388 standard cells against the planned 50,000; tree,
+  hold and repair cells are 15,262 of them and the clock gate copies 976
   (`make cell-counts`).
 - The grid script draws M5 straps at the window macros' edges that cross no
   macro pin and lose their only stacks near reserved tracks; the final stage
@@ -204,8 +198,14 @@ Rows that have not had three are marked "no".
 - The route stage runs detailed routing on 14 threads alone, bounded at
   iterations 0 to 10; `full_pass_5` reached 0 violations after seven
   iterations in 104.6 minutes.
-- The ECO stage is not in the default flow: its detailed route of the
-  changed nets does not finish clean (see the open rows).
+- The ECO stage's reroute can stop with `DRT-1231` on a net that it did not
+  touch, beside a new cell; each such stop costs a new attempt (two of three
+  attempts, 34 minutes, in `full_pass_5_eco`). The stage repairs setup with
+  10 ps to spare because its own extraction read setup 5 ps better than
+  sign-off on `full_pass_5`.
+- Hold at FF has 4.5 ps to spare on the routed block. Timing a top flat, with
+  the block's netlist and parasitics, can read hold inside a block a few ps
+  worse than the block alone; no flat top was timed.
 - The hand-off models' output tables are moved onto the block's own arrivals
   at 10 fF, so at that load the model check agrees partly by construction;
   at 20 fF the tables were up to 4.9 ps optimistic for setup.
@@ -285,7 +285,7 @@ for `make model` only.
 | `make place` | synthesis, floorplan, power grid, rules and placement, with reports and the picture |
 | `make cts`, `make global-route`, `make route`, `make final` | the clock trees, routing and the final database with GDS, each stage kept and rerun only when its inputs change |
 | `make signoff` | the flow to GDS, the whole `signoff` run and the project's own checks beside it (`SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`) |
-| `make eco ECO=1` | the timing ECO on the routed database (off by default, see the open rows) |
+| `make eco` | the timing ECO on the routed database: setup, hold and slew repair on extracted parasitics, then a reroute of the changed nets (on by default; `ECO=0` skips it) |
 | `make layout-picture` | `runs/layout.png` from the GDS |
 | `make cell-counts` | cells of the routed database by unit and kind |
 | `make power-sources` | rewrite the sign-off supply points from the floorplan's M9 straps (`make check-power-sources` compares them, before every `make signoff`) |
