@@ -1070,7 +1070,11 @@ With M9 straps at the deck's widest 2.0 um every 6.0 um and M8 straps 1.56 um
 wide (grid E2), run ``full_pass_5`` measured 16.0 mV (2.29%) on VDD and
 19.7 mV (2.82%) on VSS, with the workload's power up from 85.7 to 90.6 mW.
 The check of 3% passes, and the project's goal of 19 mV misses on VSS. These
-figures rest on estimated macro power and are therefore estimates.
+figures rest on estimated macro power and are therefore estimates. Each bump
+feeds one point of one M9 strap. A real bump's pad covers several straps of
+its rail, which would spread its current with less drop than a point, so the
+model is on the safe side; it stays because the chip gives no pad size, and
+the goal is judged against it.
 
 Clock trees
 ~~~~~~~~~~~

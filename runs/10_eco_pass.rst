@@ -123,6 +123,41 @@ sign-off verdict                       OPEN (26 passed)  OPEN (27 passed,
                                                          goals only)
 =====================================  ================  ==================
 
+Core skew on this database: a probe
+-----------------------------------
+
+The ECO stage leaves the clock trees alone. To see whether a hand repair of
+the tree could close the core skew, an OpenROAD session read the final
+database with sign-off's SS parasitics and resized clock buffers in memory
+only (nothing was routed or written). The core clock's 17,257 sinks arrive
+from 365.6 to 468.7 ps (median 429.1 ps). Only 75 sinks lie below 388.7 ps,
+the least arrival that 80 ps allows under the present latest one, under six
+drivers: the two buffers after read entry 6's gate of the slave port
+(13 registers at 365.6 to 366.3 ps), the delay buffer ahead of the clock pins
+of ``u_window.u_bank3.u_ram`` (378.6 ps), and three leaf buffers (61
+registers at 381.4 to 385.4 ps). The late side is broad: 4,013 sinks above
+445 ps under 906 drivers, mostly the gate copies of the AR and W queues.
+
+=============================================  ===============================
+Change in the probe                            Effect at SS
+=============================================  ===============================
+367 late leaf drivers swapped to SLVT          latest sink 468.7 to 465.3 ps
+three early leaves BUFx8 to BUFx4              their sinks 392.6 to 397.2 ps,
+                                               leaf slew up to 62.0 ps
+read entry 6 buffers BUFx16f to BUFx2          366 to 372.1 and 374.4 ps
+read entry 6 buffers to HB1xp67                394.9 and 399.8 ps, but 80.0
+                                               and 93.0 ps of slew at SS
+macro delay buffer BUFx16f to BUFx8            macro clock pins 399.5 ps, but
+                                               100.9 ps of slew at SS
+=============================================  ===============================
+
+So a hand repair reaches about 465 less 389, 76 ps, only with read entry 6's
+leaves and the macro's clock net near or over the 60 ps clock pin slew limit
+at TT, and it would move
+the capture and launch times of a reorder window macro and 13 registers. It
+was not made. The skew needs the tree step to balance the gated branches
+(the gate copies' latency against the free leaves), not a patch.
+
 Not done or not checked
 -----------------------
 

@@ -155,8 +155,8 @@ Closed:
   keep their reserved tracks on the kit's grid, and the two-sided Liberty
   models agree with the block at every port and corner.
 - CI (`.ci/run`, which calls `make ci`) passes in a fresh clone of commit
-  `e0c8674` with an empty `HOME`, in 22.4 minutes on an otherwise quiet
-  machine beside one ECO trial; later commits change documents only.
+  `5c4c6be` with an empty `HOME`, in 15.3 minutes on an otherwise quiet
+  machine (9 passed, 0 failed); later commits change documents only.
 
 Open (each listed in `signoff/pending`):
 - The IR goal of 19 mV: 19.7 mV on VSS at a reorder window macro. Grids A,
@@ -209,6 +209,9 @@ Rows that have not had three are marked "no".
 - The hand-off models' output tables are moved onto the block's own arrivals
   at 10 fF, so at that load the model check agrees partly by construction;
   at 20 fF the tables were up to 4.9 ps optimistic for setup.
+- The drop analysis feeds each supply bump at one point of one M9 strap. A
+  bump's pad would cover several straps and read less drop; no pad size is
+  given, so the point model stands, on the safe side.
 - The placement estimate shows almost none of a long wire's slew
   degradation, so slew repair before routing leans on its 20% margin.
 - The abstract's stripes on M6 and M7 are wider than 0.032 um, so a router
