@@ -151,6 +151,31 @@ macro delay buffer BUFx16f to BUFx8            macro clock pins 399.5 ps, but
                                                100.9 ps of slew at SS
 =============================================  ===============================
 
+The same probe compared every core register's arrival estimated on the tree
+step's database (``4_cts.odb``, clock wires on M5 as the tree step sets them,
+placement parasitics) with its extracted arrival on the final database, both
+at SS with sign-off's constraints. The estimate spans 393.0 to 474.8 ps
+(81.8 ps), the extraction 365.6 to 468.7 ps (103.1 ps). Extraction is earlier
+everywhere, by 2.9 to 36.0 ps (median 18.2 ps), but not evenly:
+
+=========================  =======  ====================================
+Group                      sinks    extracted less estimated, mean (range)
+=========================  =======  ====================================
+master port W queue        7,062    -15.4 ps (-31.1 to -2.9)
+master port AR queue       668      -13.8 ps (-18.4 to -11.0)
+slave port                 3,839    -25.5 ps (-30.8 to -14.5)
+reorder window             1,465    -24.3 ps (-32.9 to -12.7)
+flit checker               418      -29.0 ps (-34.1 to -13.7)
+=========================  =======  ====================================
+
+The M5 wire model is slow everywhere, and least so for the W and AR queues,
+the latest groups, whose leaves hang on gate copies; the 10 ps between those
+groups and the rest is most of the skew that the tree step did not see. One
+wire model for all clock nets does not fit both. Which layers each group's
+clock wires took was not measured here; timing the tree on global-route
+parasitics of the clock nets, layer by layer, before judging it is the next
+step.
+
 So a hand repair reaches about 465 less 389, 76 ps, only with read entry 6's
 leaves and the macro's clock net near or over the 60 ps clock pin slew limit
 at TT, and it would move
