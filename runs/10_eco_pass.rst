@@ -172,9 +172,14 @@ The M5 wire model is slow everywhere, and least so for the W and AR queues,
 the latest groups, whose leaves hang on gate copies; the 10 ps between those
 groups and the rest is most of the skew that the tree step did not see. One
 wire model for all clock nets does not fit both. Which layers each group's
-clock wires took was not measured here; timing the tree on global-route
-parasitics of the clock nets, layer by layer, before judging it is the next
-step.
+clock wires took was not measured here. A global route of the tree step's
+database in the probe (the flow's layer ranges and adjustments, then
+``estimate_parasitics -global_routing``) read 91.9 ps of core skew, nearer
+the extracted 103.1 ps, with the error's spread down from 6.6 to 4.5 ps
+(standard deviation) and the group means within 7 ps of each other (-26.1 ps
+for the W queue to -33.4 ps for the checker). Judging the tree on
+global-route parasitics is therefore the better test for a next tree step;
+it still read 11 ps less skew than extraction.
 
 So a hand repair reaches about 465 less 389, 76 ps, only with read entry 6's
 leaves and the macro's clock net near or over the 60 ps clock pin slew limit
