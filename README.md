@@ -49,7 +49,7 @@ unless marked.
 | Hold at SS, TT and FF | >= 0 | +10.9 ps at SS, +9.2 ps at TT, +4.5 ps at FF (-5.1 ps at FF before the ECO stage) | `signoff` slack |
 | Clock skew, each clock | 80 ps | core 103.1 ps (open), receive 29.9 ps, AXI4-Lite 6.0 ps (slow corner, extracted) | `make clock-skew` |
 | `cfg_clk` to `core_clk` offset | 80 ps | -1.8 ps | `make clock-skew` |
-| Port register skew | a twentieth of the period | 38.6 ps core, 6.1 ps receive, 2.7 ps AXI4-Lite at SS | `signoff` clocks |
+| Port register skew | a twentieth of the period | 38.7 ps core, 6.1 ps receive, 2.7 ps AXI4-Lite at SS | `signoff` clocks |
 | Clock pin slew at TT | 60 ps | 47.5 ps, 0 of 19,070 pins over | `signoff` clocks |
 | Data slew | 0.32 ns | 0.2871 ns at SS, 0.2924 ns at TT, 0.3079 ns at FF, 0 pins over (9 pins over at FF before the ECO stage) | `signoff` electrical |
 | Instances | about 50,000 | 73,388 standard cells, taps and fill aside (61,468 after synthesis) | `make cell-counts`, `signoff` size |
@@ -60,7 +60,7 @@ unless marked.
 | Two-way rate | reported | 1.709 beats per cycle | bench run `workload` |
 | W credit loop | 43 cycles, below 48 credits | 42 cycles | bench run `workload` |
 | NAK recovery | 16 cycles | 9 | bench run `crc_errors` |
-| Coverage | 90% of lines and branches | 100% of lines, 100% of branches by the design's own bench (one exclusion) | `signoff` coverage |
+| Coverage | 90% of lines and branches | 100% of lines (1,404) and branches (651) with the thirteenth run, one exclusion; 99.9% of lines and 99.8% of branches by the twelve runs of the design's own bench alone | `signoff` coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (default draw) | `signoff` mutants |
 | Static IR drop | 3% of 0.7 V per rail; goal 19 mV | VDD 16.0 mV (2.29%), VSS 19.7 mV (2.82%); goal open | `signoff` ir, goals |
 | Power | reported | 90.6 mW on the bench workload at TT, 60.7 mW of it in the macros | `signoff` power |
