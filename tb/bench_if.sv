@@ -13,4 +13,5 @@ interface bench_if;
   logic s_axi_wvalid;
   logic m_axi_awvalid;
   logic m_axi_wvalid;
+  logic [179:0] rx_lane;
 endinterface

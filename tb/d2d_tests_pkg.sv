@@ -1037,6 +1037,9 @@ package d2d_tests_pkg;
       end
       rx_stuck_lane = -1;
       rx_stuck_lane2 = -1;
+      expect_never_up = 0;
+      complemented_late_spare();
+      aliased_early_lane();
 
       note($sformatf("resetting both ends and skewing lane 1 by %0d words", SKEW_TOLERANCE + 1));
       hold_both_ends_in_reset();
@@ -1057,6 +1060,87 @@ package d2d_tests_pkg;
       reg_expect(REG_IRQ_STATUS, 32'h8, 32'h8, "IRQ_STATUS train error");
       check(vif.sb_irq == 1'b1, "sb_irq is low with the train error enabled");
       check(s_reads_accepted == reads_before, "the slave port accepted a read while training");
+    endtask
+
+    // Realign on a TRAIN run with lanes 0 and 1 silent and the spare lane 8 six words late. Wire 1
+    // of lane 8 is stuck at 0, which spoils the plain tail 0xA (its filler and plain TRAIN words,
+    // so it never waits itself) and keeps the complemented tail 0x5. When lanes 2 to 7 wait full
+    // on the third block, lane 8 still shows complemented words of the second block, so exactly
+    // 7 of 9 lanes hold TRAIN words and the full FIFO is a train error.
+    task complemented_late_spare();
+      bit [31:0] status;
+      int        runs_before;
+      note("resetting both ends for a TRAIN run with lanes 0 and 1 silent and lane 8 late");
+      hold_both_ends_in_reset();
+      foreach (rx_skew[p])
+        rx_skew[p] = 0;
+      release_both_ends();
+      wait_link_up(3000, "before the TRAIN run with two silent lanes");
+      reg_write(REG_IRQ_STATUS, 32'h1F);
+      reg_expect(REG_STATUS, 32'h100, 0, "STATUS train error after link up");
+      cycles(300);
+      runs_before = partner_runs_sent;
+
+      // Silence two lanes and delay the spare while the lane domain is in reset
+      @(posedge vif.rx_clk);
+      #(core_period_ns * 0.3);
+      vif.rx_rst_n = 1'b0;
+      rx_stuck_lane = 0;
+      rx_stuck_lane2 = 1;
+      rx_stuck_value = 0;
+      rx_stuck_wire = 20 * 8 + 1;
+      rx_skew[8] = 6;
+      repeat (10) @(posedge vif.rx_clk);
+      #(core_period_ns * 0.3);
+      vif.rx_rst_n = 1'b1;
+      `WAIT_UNTIL(partner_runs_sent > runs_before, 1000, "TRAIN run after the lane reset with two silent lanes")
+      cycles(200);
+      reg_read(REG_STATUS, status);
+      note($sformatf("STATUS %h after the TRAIN run with lane 8 late", status));
+      check(status[8] == 1, "STATUS shows no train error with 7 lanes in TRAIN words, lane 8 complemented");
+      check(status[2] == 0, "STATUS shows the receiver aligned with two silent lanes");
+      reg_expect(REG_IRQ_STATUS, 32'h8, 32'h8, "IRQ_STATUS train error with lane 8 complemented");
+
+      rx_stuck_lane = -1;
+      rx_stuck_lane2 = -1;
+      rx_stuck_wire = -1;
+      rx_skew[8] = 0;
+    endtask
+
+    // Lane 2 early by 14 words, which the repeating TRAIN count aliases to 2 words late. The lane
+    // domain leaves reset just after the other lanes' word with count 15, so lane 2 holds the next
+    // one first and fills its FIFO while the others carry the previous block. That full FIFO must
+    // be a train error, whatever alignment the next block gives.
+    task aliased_early_lane();
+      int waited = 0;
+      note("releasing the lane domain during training with lane 2 early by 14 words");
+      hold_both_ends_in_reset();
+      foreach (rx_skew[p])
+        rx_skew[p] = (p == 2) ? 0 : 14;
+      #(core_period_ns / 4.0);
+      vif.core_rst_n = 1'b1;
+      vif.partner_reset = 1'b0;
+      cycles(100);
+      reg_write(REG_IRQ_STATUS, 32'h1F);
+
+      // Find the word with count 15 on lane 3, on the lane clock
+      do begin
+        @(posedge vif.rx_clk);
+        waited++;
+      end while ((vif.rx_lane[79:60] & 20'hFF0FF) != 20'hD20FA && waited < 200);
+      check(waited < 200, "no TRAIN word with count 15 on lane 3 within 200 lane cycles");
+
+      // Release the lane domain one word ahead of lane 3's next word with count 15. The reset
+      // synchronizer lets the FIFOs write from the second or third word on, so lane 3's word is
+      // missed and lane 2's, two words later, is the first.
+      repeat (15) @(posedge vif.rx_clk);
+      #(core_period_ns * 0.3);
+      vif.rx_rst_n = 1'b1;
+      cycles(60);
+      reg_expect(REG_IRQ_STATUS, 32'h8, 32'h8, "IRQ_STATUS train error with lane 2 early by 14 words");
+      hold_both_ends_in_reset();
+      foreach (rx_skew[p])
+        rx_skew[p] = 0;
     endtask
 
     // Spare lane 8 stuck at 0 with the lane clock 500 ppm fast, and lane 2 the earliest by the

@@ -25,6 +25,7 @@ module elvan_d2d_tb;
   assign bench.sb_link_up = sb_link_up;
   assign bench.sb_irq = sb_irq;
   assign bench.s_axi_wvalid = s_axi_wvalid;
+  assign bench.rx_lane = rx_lane;
   assign core_rst_n = bench.core_rst_n;
   assign cfg_rst_n = bench.cfg_rst_n;
   assign rx_rst_n = bench.rx_rst_n;

@@ -261,18 +261,22 @@ Rows that have not had three are marked "no".
   (`--seed 2`) caught 21 of 30 and 16 of 20. The runs then gained a split
   TRAIN block, a link drop with write data held at `m_axi`, twelve writes
   behind four open bursts, a dead spare lane at 500 ppm, a slot of inverted
-  TRAIN code with the plain tail, and two gaps under one NAK. The draw now
-  catches 24 of 30 and 20 of 20, still below the bar of 85% for the first
-  set. None of the six survivors changes what a port shows in a short run,
-  as the table gives.
+  TRAIN code with the plain tail, and two gaps under one NAK, which brought
+  it to 24 of 30. The `skew_offset` run now also realigns with two lanes
+  silent and the spare six words late with one wire stuck (exactly seven
+  lanes in TRAIN words, so a full FIFO must be a train error), and releases
+  the lane domain with lane 2 early by 14 words, which the TRAIN count
+  aliases to two words late. The draw now catches 26 of 30 and 20 of 20,
+  above the bar of 85%. None of the four survivors changes what a port shows
+  in a run, as the table gives. The second of the new cases releases the lane
+  reset on a counted lane clock edge with one word of margin, so a change of
+  the reset synchroniser's latency makes it fail on a correct design.
 
 | Survivor | Why no run catches it |
 |---|---|
 | `input_buffer` count of the AW buffer, `!pop` stuck at 1 | A push and a pop meet only while the port answers with SLVERR. The extra count lasts one cycle, its entry is popped unread, and `awready` keeps the same pattern. |
-| `lane_wait_full` without lane 2 | Another waiting lane reaches the wait limit at most two words later, and the same train error and realignment follow. |
-| Lane 8 inverted TRAIN tail in `head_train_word` | It feeds only `training_seen`, which differs only when exactly seven lanes, lane 8 among them, show an inverted TRAIN word while a lane waits full. Plain TRAIN blocks raise the same train error. |
 | Lane 8 bit 0 left out of one term of the checker's group median | The majority word changes only when three lanes are wrong, and such a slot is no pattern flit in either case. |
-| `parity_error` compared against slot kind 3, which never occurs | The replay parity check is lost, and only a corrupted replay macro word could show it. |
+| `parity_error` compared against slot kind 3, which never occurs | The replay parity check is lost, and only a corrupted replay macro word could show it. The bench must not reach inside the design (the mutant and gate-level runs build it from a flat netlist), and the memories start at all zeros or all ones, both of even parity over 34 bits. |
 | LINK_DOWN_COUNT saturating at 0xFFFB_FFFF | The counter would need more than four billion link downs. |
 
 ## Using the repository
