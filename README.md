@@ -155,7 +155,7 @@ Closed:
   keep their reserved tracks on the kit's grid, and the two-sided Liberty
   models agree with the block at every port and corner.
 - CI (`.ci/run`, which calls `make ci`) passes in a fresh clone of commit
-  `5c4c6be` with an empty `HOME`, in 15.3 minutes on an otherwise quiet
+  `d55238f` with an empty `HOME`, in 16.5 minutes on an otherwise quiet
   machine (9 passed, 0 failed); later commits change documents only.
 
 Open (each listed in `signoff/pending`):
