@@ -97,6 +97,8 @@ module channel_arbiter
   logic         armed_next;
   logic [4:0]   arm_count;
   logic         hold_next;
+  logic         arm_pending;
+  logic         aw_held;
   logic [4:0]   lock_count;
   logic [4:0]   owed_count;
   logic [7:0]   refresh_count;
@@ -155,7 +157,7 @@ module channel_arbiter
 
   assign eligible[CLASS_R] = traffic & window_open & tx_r_valid;
   assign eligible[CLASS_B] = traffic & window_open & tx_b_valid;
-  assign eligible[CLASS_AW] = traffic & window_open & tx_aw_valid & (credit_aw != 4'd0);
+  assign eligible[CLASS_AW] = traffic & window_open & tx_aw_valid & (credit_aw != 4'd0) & !aw_held;
   assign eligible[CLASS_W] = traffic & window_open & tx_w_valid & (!w_data | (credit_w != 6'd0));
   assign eligible[CLASS_AR] = traffic & window_open & tx_ar_valid & (credit_ar != 4'd0);
 
@@ -275,11 +277,12 @@ module channel_arbiter
     end
   end
 
-  // Burst lock from the first W beat until W_LAST or 16 cycles. An AW arms it,
-  // so no SKIP or forced CTRL falls between the AW and its first W beat.
+  // Burst lock from the first W beat until W_LAST or 16 cycles. Each AW arms it
+  // for 16 cycles, so no SKIP or forced CTRL falls between the AW and its first
+  // W beat. An AW sent during a lock arms it when the lock ends.
   assign locked_next = locked ? !(grant_w_beat & (tx_w_type == TYPE_W_LAST)) & (lock_count != 5'd15) :
                                 grant_w_beat & (tx_w_type != TYPE_W_LAST);
-  assign armed_next = !locked_next & (class_grant[CLASS_AW] | (armed & !grant_w_beat & (arm_count != 5'd15)));
+  assign armed_next = !locked_next & (class_grant[CLASS_AW] | arm_pending | (armed & !grant_w_beat & (arm_count != 5'd15)));
   assign hold_next = locked_next | armed_next;
 
   always_ff @(posedge clk) begin
@@ -288,13 +291,19 @@ module channel_arbiter
       lock_count <= 5'd0;
       armed <= 1'b0;
       arm_count <= 5'd0;
+      arm_pending <= 1'b0;
     end else begin
       locked <= locked_next;
       lock_count <= locked ? lock_count + 5'd1 : 5'd0;
       armed <= armed_next;
-      arm_count <= armed ? arm_count + 5'd1 : 5'd0;
+      arm_count <= (armed && !class_grant[CLASS_AW]) ? arm_count + 5'd1 : 5'd0;
+      arm_pending <= locked_next & (arm_pending | class_grant[CLASS_AW]);
     end
   end
+
+  // Hold back new AW flits while a SKIP waits on a lock or an arming, so that
+  // re-arming cannot delay it past the spacing bound
+  assign aw_held = (skip_count >= 9'd255) & (locked | armed);
 
   // Owed CTRL bookkeeping, one cycle behind
   always_ff @(posedge clk) begin

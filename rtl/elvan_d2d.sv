@@ -297,7 +297,7 @@ module elvan_d2d
   logic         map_settle;
   logic         attribution_valid;
   logic [8:0]   attribution_lanes;
-  logic         unattributed;
+  logic [1:0]   unattributed;
 
   // AXI4 slave port
   axi_slave_port u_slave_port (

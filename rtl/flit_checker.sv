@@ -33,7 +33,7 @@ module flit_checker
   // Per-lane error attribution
   output logic         attribution_valid,
   output logic [8:0]   attribution_lanes,
-  output logic         unattributed
+  output logic [1:0]   unattributed
 );
 
   logic [159:0] flit;
@@ -211,12 +211,12 @@ module flit_checker
     if (!rst_n) begin
       attribution_valid <= 1'b0;
       attribution_lanes <= 9'd0;
-      unattributed <= 1'b0;
+      unattributed <= 2'd0;
     end else begin
       attribution_valid <= replay_match & (held_spare == check_spare) & (physical_differs != 9'd0);
       attribution_lanes <= physical_differs;
-      unattributed <= drop_held | (replay_match & ((held_spare != check_spare) | (physical_differs == 9'd0))) |
-                      (flit_bad & !attribution_enable);
+      unattributed[0] <= drop_held | (replay_match & ((held_spare != check_spare) | (physical_differs == 9'd0)));
+      unattributed[1] <= flit_bad & !attribution_enable;
     end
   end
 

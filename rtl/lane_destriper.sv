@@ -222,6 +222,23 @@ module lane_destriper
 
   assign wait_overflow = !lockstep & !all_ready & (lane_wait_full != 9'd0);
 
+  // A wait overflow measures skew only once every lane has shown its TRAIN word
+  // with count 15 in this search or has fallen silent. A late lane that holds its
+  // word while the others have already passed theirs would otherwise report a
+  // skew it does not have.
+  logic [8:0] start_shown;
+  logic       wait_judged;
+
+  assign wait_judged = &(start_shown | ready | silent | ~align_lanes);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || rx_reset_seen || lockstep || (wait_overflow && (wait_judged || !training_seen))) begin
+      start_shown <= 9'd0;
+    end else begin
+      start_shown <= start_shown | (ready & align_lanes);
+    end
+  end
+
   // A full FIFO is a train error only while most lanes carry TRAIN words (seen a cycle before)
   assign head_train = avail_one & head_train_word;
 
@@ -285,7 +302,7 @@ module lane_destriper
         if (all_ready) begin
           lockstep <= 1'b1;
         end else if (wait_overflow) begin
-          train_error <= training_seen;
+          train_error <= training_seen & wait_judged;
         end
       end else if (overflow) begin
         lockstep <= 1'b0;

@@ -38,7 +38,7 @@ module link_controller
   input  logic [11:0]  check_nak_last,
   input  logic         attribution_valid,
   input  logic [8:0]   attribution_lanes,
-  input  logic         unattributed,
+  input  logic [1:0]   unattributed,
   output logic         attribution_enable,
   output logic         map_settle,
   output logic         window_clear,
@@ -207,7 +207,6 @@ module link_controller
 
   assign link_up = (state == STATE_UP);
   assign link_training = (state == STATE_TRAINING);
-  assign window_clear = (state == STATE_DOWN);
   assign tx_clear = (state != STATE_UP);
   assign attribution_enable = link_up & (rx_state == RX_OK);
 
@@ -278,57 +277,105 @@ module link_controller
     end
   end
 
+  // Partner training words: TRAIN without the link-up bit
+  logic partner_word;
+  logic partner_aligned_now;
+
+  assign partner_word = got_train & !pattern_arg[3];
+
+  // Take the aligned bit only from the partner's latest training word, the word
+  // in this slot included, because a restart starts a block with the bit clear
+  assign partner_aligned_now = partner_word ? pattern_arg[2] : partner_aligned;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state == STATE_DOWN) begin
+      partner_aligned <= 1'b0;
+    end else if (partner_word) begin
+      partner_aligned <= pattern_arg[2];
+    end
+  end
+
   // Training ends with the last word of a block
-  assign go_up = (state == STATE_TRAINING) & rx_aligned & partner_aligned & train_granted & (train_count == 4'd0) & link_enable;
+  assign go_up = (state == STATE_TRAINING) & rx_aligned & partner_aligned_now & train_granted & (train_count == 4'd0) & link_enable;
 
   // Partner restart: a whole TRAIN block without the link-up bit
+  logic restart_unaligned;
+
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
       restart_tracking <= 1'b0;
       restart_expect <= 4'hF;
-    end else if (got_train && !pattern_arg[3] && pattern_count == 4'hF) begin
+      restart_unaligned <= 1'b0;
+    end else if (partner_word && pattern_count == 4'hF) begin
       restart_tracking <= 1'b1;
       restart_expect <= 4'hE;
-    end else if (got_train && !pattern_arg[3] && restart_tracking && pattern_count == restart_expect) begin
+      restart_unaligned <= !pattern_arg[2];
+    end else if (partner_word && restart_tracking && pattern_count == restart_expect) begin
       restart_expect <= restart_expect - 4'd1;
+      restart_unaligned <= restart_unaligned & !pattern_arg[2];
     end else if (check_valid && !got_skip) begin
       restart_tracking <= 1'b0;
     end
   end
 
-  assign restart_seen = link_up & session_data & got_train & !pattern_arg[3] & restart_tracking & (pattern_count == 4'd0) & (restart_expect == 4'd0);
+  // A block with the aligned bit clear throughout is a restart even before any
+  // flit of the session, because a partner still in training stays aligned
+  assign restart_seen = link_up & partner_word & restart_tracking & (pattern_count == 4'd0) & (restart_expect == 4'd0) &
+                        (session_data | (restart_unaligned & !pattern_arg[2]));
+
+  // A partner training word after flits of the session in training means the partner
+  // has left that session: empty the window, so that its flits are never released
+  logic stale_clear;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !link_up) begin
+    if (!rst_n) begin
+      stale_clear <= 1'b0;
+    end else begin
+      stale_clear <= link_training & partner_word & session_data;
+    end
+  end
+
+  assign window_clear = (state == STATE_DOWN) | stale_clear;
+
+  // Flits of the session: every flit taken while the window accepts
+  always_ff @(posedge clk) begin
+    if (!rst_n || state == STATE_DOWN || stale_clear) begin
       session_data <= 1'b0;
-    end else if (flit_good) begin
+    end else if (flit_good && window_accept) begin
       session_data <= 1'b1;
     end
   end
 
-  // In training, take flits only after the partner has shown that it restarted,
-  // so flits of its previous session never enter the new window
+  // In training, open the window only on a partner block that began after this
+  // node sent its aligned bit, so that a partner that went up on this node's
+  // words of an earlier session cannot fill the new window
+  logic own_aligned_sent;
+  logic partner_block_fresh;
   logic partner_restarted;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || state == STATE_DOWN) begin
+    if (!rst_n || state != STATE_TRAINING || !rx_aligned) begin
+      own_aligned_sent <= 1'b0;
+    end else if (train_granted) begin
+      own_aligned_sent <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state == STATE_DOWN || stale_clear) begin
+      partner_block_fresh <= 1'b0;
       partner_restarted <= 1'b0;
-    end else if (got_train && !pattern_arg[3]) begin
-      partner_restarted <= 1'b1;
+    end else if (partner_word) begin
+      if (pattern_count == 4'hF) begin
+        partner_block_fresh <= own_aligned_sent;
+        partner_restarted <= partner_restarted | own_aligned_sent;
+      end else begin
+        partner_restarted <= partner_restarted | partner_block_fresh;
+      end
     end
   end
 
   assign window_accept = link_up | (link_training & partner_restarted);
-
-  // Take the aligned bit only from TRAIN words without the link-up bit, because a
-  // late TRAIN run of the previous session must not bring the link up
-  always_ff @(posedge clk) begin
-    if (!rst_n || state == STATE_DOWN) begin
-      partner_aligned <= 1'b0;
-    end else if (got_train && !pattern_arg[3]) begin
-      partner_aligned <= pattern_arg[2];
-    end
-  end
 
   // Responder: TRAIN run for a RECOVER
   assign start_run = link_up & got_recover & !run_active & (run_holdoff == 6'd0);
@@ -764,21 +811,21 @@ module link_controller
   link_counter u_nak_count (
     .clk       (clk),
     .rst_n     (rst_n),
-    .increment (nak_replay),
+    .increment ({1'b0, nak_replay}),
     .count     (cnt_nak_replay)
   );
 
   link_counter u_timer_count (
     .clk       (clk),
     .rst_n     (rst_n),
-    .increment (timer_expired & (retry_count + 4'd1 < retry_limit)),
+    .increment ({1'b0, timer_expired & (retry_count + 4'd1 < retry_limit)}),
     .count     (cnt_timer_replay)
   );
 
   link_counter u_crc_count (
     .clk       (clk),
     .rst_n     (rst_n),
-    .increment (flit_bad),
+    .increment ({1'b0, flit_bad}),
     .count     (cnt_crc_error)
   );
 
@@ -792,7 +839,7 @@ module link_controller
   link_counter u_down_count (
     .clk       (clk),
     .rst_n     (rst_n),
-    .increment (go_down),
+    .increment ({1'b0, go_down}),
     .count     (cnt_link_down)
   );
 
