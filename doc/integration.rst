@@ -137,7 +137,7 @@ The block times ``core_clk`` to ``cfg_clk`` paths as synchronous. You must
 divide ``core_clk`` by 2 at the top and deliver ``cfg_clk`` with its rising
 edge in phase with a rising edge of ``core_clk`` at the block's pins. Inside the
 block, the ``cfg_clk`` tree is delayed at its root to match the mean arrival of
-the core tree (offset -3.1 ps at SS), so the pins are the only place where
+the core tree (offset -1.8 ps at SS), so the pins are the only place where
 the top must keep the two in phase.
 
 The port budgets count from the mean register arrival of each clock, which
@@ -235,7 +235,9 @@ transfer while the logic behind it is in reset.
    * - ``cfg_rst_n``
      - Every register returns to its reset value and the AXI4-Lite master
        must be reset with it. The link keeps running and the counters keep
-       their values.
+       their values. ``sb_link_up`` and ``sb_irq`` are registers of this
+       domain and are 0 from the first ``cfg_clk`` edge after ``cfg_rst_n``
+       is asserted until the third edge after its release.
    * - ``rx_rst_n``
      - The receiver loses alignment, enters recovery and realigns on the
        partner's TRAIN run. The partner replays, and no transfer is lost.
@@ -427,10 +429,7 @@ too little margin for a good recovery.
 Timing status
 -------------
 
-The block is not signed off. At SS the core clock misses setup by 9.6 ps on
-15 endpoints, all from ``m_axi_wready`` into the W register slice, and hold at
-FF misses by 5.1 ps on three inputs of a replay buffer macro. You should
-therefore treat ``m_axi_wready`` as 10 ps tighter than its budget until the
-next pass. The receive clock and the AXI4-Lite clock
-meet their periods. The block's timing rests on typical SRAM views with a
-10% derate, so every figure here is an estimate.
+The block is not signed off. In run ``full_pass_5_eco`` the worst setup slack
+is +6.6 ps at SS and the worst hold slack +4.5 ps at FF. The receive clock and
+the AXI4-Lite clock meet their periods. The block's timing rests on typical
+SRAM views with a 10% derate, so every figure here is an estimate.

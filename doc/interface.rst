@@ -164,14 +164,14 @@ AXI4 slave port
 ---------------
 
 The slave port takes at most one write address and one read address every two
-cycles, and write data at one beat per cycle. It takes the data of a burst only
-after it has taken the burst's address, so ``wready`` stays low for data that
-comes ahead of its address. Read data leaves at one beat per cycle and write
-responses at one per cycle.
+cycles, and write data at one beat per cycle. It takes the data of a burst from
+the cycle after the burst's address handshake at the earliest, so ``wready``
+stays low for data that comes ahead of its address. Read data leaves at one
+beat per cycle and write responses at one per cycle.
 
 At most 32 writes and 32 reads are open. A transaction is open from its
-address handshake until the cycle after the handshake of its B response or of
-its last R beat, and ``awready`` (``arready``) stays low while 32 writes
+address handshake through the cycle after the handshake of its B response or
+of its last R beat, and ``awready`` (``arready``) stays low while 32 writes
 (reads) are open.
 
 .. list-table::
@@ -208,13 +208,15 @@ AXI4 master port
 ----------------
 
 The master port issues the partner's requests in the order in which they cross
-the link. It presents the data of a burst only once it has presented the
-burst's address (``awvalid`` set), so a slave may wait for ``wvalid`` before it
-sets ``awready``. It presents no new address while four bursts have their
-address presented and their WLAST handshake still outstanding. The strobes of
-a beat come from the WSTRB flit that covers it, and every strobe is set for a
-beat that no WSTRB flit covers. The port takes read data at one beat per cycle
-and write responses at one every two cycles.
+the link. It presents the data of a burst no earlier than the cycle in which it
+first presents the burst's address (``awvalid`` set), so a slave may wait for
+``wvalid`` before it sets ``awready``. It presents no new address while four
+bursts have their address presented and their WLAST handshake still
+outstanding. The strobes of a beat come from the WSTRB flit that covers it, and
+every strobe is set for a beat that no WSTRB flit covers. The port takes read
+data at one beat per cycle and write responses at one every two cycles. At
+most 32 writes and 32 reads are outstanding, because the partner's slave port
+keeps no more open.
 
 When the link goes down, the beat presented on ``m_axi_w`` and up to two
 beats already behind it in the port's registers are issued with their data.
@@ -260,18 +262,20 @@ written bytes, and an event in the cycle of that write leaves its bit set.
      - ``STATUS``
      - RO
      -
-     - bits 1:0 link state (0 DOWN, 1 TRAINING, 2 UP, 3 RECOVERY), bit 2
-       receiver aligned, bit 3 receive map restriped, bits 7:4 spare lane of
-       the receive map (8 after reset), bit 8 train error seen, bit 9 transmit
-       map restriped, bits 15:12 spare lane of the transmit map (8 after
-       reset)
+     - bits 1:0 link state (0 DOWN, 1 TRAINING, 2 UP, 3 RECOVERY of this
+       node's own receiver, while a node that sends a TRAIN run or marker
+       sequence for the partner shows UP), bit 2 receiver aligned, bit 3
+       receive map restriped, bits 7:4 spare lane of the receive map (8 after
+       reset), bit 8 train error seen, bit 9 transmit map restriped, bits
+       15:12 spare lane of the transmit map (8 after reset)
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - bit 0 link down, bit 1 link up, bit 2 receive map restriped, bit 3
-       train error, bit 4 lane error threshold reached (a restripe of the
-       transmit map, at the partner's request, shows only in ``STATUS``)
+     - bit 0 link down (a core reset raises none), bit 1 link up, bit 2
+       receive map restriped, bit 3 train error, bit 4 lane error threshold
+       reached (a restripe of the transmit map, at the partner's request,
+       shows only in ``STATUS``)
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -321,7 +325,8 @@ written bytes, and an event in the cycle of that write leaves its bit set.
      - ``LINK_DOWN_COUNT``
      - RO
      - 0
-     - link failures
+     - link downs from UP or RECOVERY, a write of 0 to ``CTRL.link_enable``
+       included
    * - 0x040 + 4p
      - ``LANE_ERROR_COUNT[p]``, p = 0 to 8
      - RO, write clears

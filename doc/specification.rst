@@ -199,7 +199,9 @@ Types
 Payload layouts
 ~~~~~~~~~~~~~~~
 
-Bits not listed are zero when sent and ignored when received.
+Bits not listed are zero when sent and ignored when received. Unused response
+places of a B flit are zero, and the NAK fields of a CTRL flit without
+``nak_valid`` are free and ignored.
 
 The piggyback fields (PB) stand at the same place in AW, AR, R_HDR, B and
 CTRL flits:
@@ -468,9 +470,9 @@ priority given under Arbitration. After 448 flits it goes ahead of replays
 and pattern streams as well, so that the 512-flit bound holds. In both cases
 it waits for the start of the next block within a TRAIN block or run, for the
 end of a RESTRIPE marker sequence and its two IDLE flits, and for the end of a
-write burst from its AW flit to its W_LAST flit. Pattern streams that fill
-every slot (RECOVER, RESTRIPE requests, TRAIN blocks) thus still carry SKIP
-flits.
+burst's lock or of the arming after its AW flit (see Arbitration). Pattern
+streams that fill every slot (RECOVER, RESTRIPE requests, TRAIN blocks) thus
+still carry SKIP flits.
 
 The tolerated lane-to-lane skew is ``DESKEW_DEPTH`` minus 5 words: two for the
 pointer synchronizer, one for the read, and two for the SKIP margin. The
@@ -617,8 +619,9 @@ W beat.
 The slave port offers the AW flit of a burst only once the W_LAST flit of the
 previous burst has been sent and the burst's first beat is in its buffer (or
 its W flits have already started). An AW flit thus goes out just ahead of its
-own W flits, and because the round robin comes to AW before W after a W_LAST
-flit, back-to-back bursts keep the 17-flit span.
+own W flits when it has an AW credit; without one, the burst's W flits can go
+first. Because the round robin comes to AW before W after a W_LAST flit,
+back-to-back bursts keep the 17-flit span.
 
 B responses are gathered up to four in a B flit. A B flit goes out when four
 are gathered or when the B class wins a slot. The master port offers a B flit
@@ -735,6 +738,10 @@ response queued and all data of its taken writes has arrived, so a master that
 holds back write data also holds the link down. Master-port cleanup ends when
 every issued transaction has been answered.
 
+Up to three flits already in the transmit pipeline still leave after the node
+has left UP, with the link-up bit clear on the spare lane, and the TRAIN blocks
+follow them.
+
 Both lane maps, transmit and receive, return to the reset map (spare lane 8)
 whenever the link goes down, so the two ends agree again after either one is
 reset. A lane that is still failing is found again by recovery.
@@ -766,7 +773,9 @@ accepts a transfer while the logic behind it is in reset.
    * - ``cfg_rst_n``
      - Restores every register value and leaves the link running. It is also
        the ARESETn of the AXI4-Lite master. Counters live in the core domain
-       and keep their values.
+       and keep their values. ``sb_link_up`` and ``sb_irq`` are registers of
+       this domain and are 0 from the first ``cfg_clk`` edge after
+       ``cfg_rst_n`` is asserted until the third edge after its release.
    * - ``rx_rst_n``
      - Drops lane alignment. The receiver enters recovery, realigns on the
        partner's TRAIN run, and the partner replays, so no flit is lost.

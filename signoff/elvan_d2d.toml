@@ -37,7 +37,7 @@ sdc = ["constraints/shift.sdc"]
 
 # Scan ports in the functional mode: scan_en holds the chains in capture, so scan_in reaches only the
 # idle scan inputs of the first flops and scan_out carries a functional register. The SDC still gives
-# them a budget, a fifth of the core and lane periods and two fifths of the configuration period
+# them a budget, a fifth of the core, lane and configuration periods
 # (constraints/func.sdc), so that no port is left unconstrained; these entries state that budget.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
