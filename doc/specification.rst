@@ -375,10 +375,17 @@ aligns the lanes. Each lane's read side discards words until it holds a TRAIN
 word with count 15, then waits until every physical lane holds one. All lanes
 are then read in lockstep and the receiver is aligned. A lane whose FIFO fills
 before all lanes line up shows skew beyond the tolerance, when at least 7 of
-the 9 lanes hold TRAIN words, plain or complemented, at that time. The receiver then sets the train
-error status and interrupt, discards its FIFOs and starts again. A full FIFO
-while fewer lanes carry TRAIN words (the partner is still sending data) only
-restarts the search. No data is delivered while the receiver is not aligned.
+the 9 lanes hold TRAIN words, plain or complemented, at that time, and every
+lane has shown its TRAIN word with count 15 since the search began or has
+fallen silent. The receiver then sets the train error status and interrupt,
+discards its FIFOs and starts again. A full FIFO while fewer lanes carry TRAIN
+words (the partner is still sending data) only restarts the search. A full
+FIFO while some lane has not yet shown its word with count 15 in this search
+makes the waiting lanes discard that word, and the search goes on. This
+happens when the search starts after the early lanes have passed the word
+with count 15 of a block but before the late lane has, so that the late lane
+would wait for the next block. The search begins after reset, after a loss of
+alignment, after a train error and after a full FIFO without TRAIN words. No data is delivered while the receiver is not aligned.
 Because the TRAIN count repeats every 16 words, a skew of 16 - k words looks
 like a skew of k words. The deskew depth of at most 12 words keeps every
 skew that can be tolerated below 8 words, so the aliasing never hides a skew
@@ -409,17 +416,27 @@ and the last of them is then late rather than dead. It is waited for, and its
 skew is judged like that of any other lane. A left-out lane that shows its
 TRAIN word with count 15 takes part in the alignment again from that cycle.
 
-In state TRAINING a receiver takes sequenced flits into its window only after
-it has received a TRAIN flit with the link-up bit clear, so that flits of the
-partner's previous session never enter the new window.
+In state TRAINING a receiver takes sequenced flits into its window only from
+a fresh partner block. Once the node has sent a TRAIN word with its aligned bit
+set in its current training, a partner TRAIN block without the link-up bit
+whose word with count 15 arrives later opens the window. A partner that went
+up on this node's words of an earlier session sent its last TRAIN block before
+then, so its flits never enter the new window. The flits of the session are
+those that the window has taken since the node last left DOWN or reset, in
+TRAINING and in UP. A partner TRAIN word without the link-up bit that arrives
+while a node in TRAINING holds flits of the session shows that the partner
+has left that session. The window is then emptied, and it opens again on the
+partner's next fresh block.
 
 After core reset a node starts in state TRAINING. State DOWN is entered only
 from a link failure or from ``CTRL.link_enable`` being cleared. A node in DOWN
 sends TRAIN blocks with both flag bits clear.
 
-A node enters link up (state UP) once its receiver is aligned, it has received
-a TRAIN word with the aligned bit set and the link-up bit clear, and it has sent the last word (count 0)
-of its current TRAIN block. On entering UP the sequence numbers, ACK and
+A node enters link up (state UP) once its receiver is aligned, the partner's
+latest TRAIN word without the link-up bit has the aligned bit set, and the node
+has sent the last word (count 0) of its current TRAIN block. The latest word
+includes one checked in that same cycle, so a partner that restarts just then,
+with a new block whose flag bits are clear, keeps the node in TRAINING. On entering UP the sequence numbers, ACK and
 release pointers start at 0, the request credits are set to the partner's
 queue sizes (AW 8, AR 8, W 48), the reference for the cumulative credit
 counts received restarts at 0, and the timestamp of the last applied PB is 0.
@@ -428,15 +445,21 @@ TRAINING, after reset or after cleanup. Entries that cleanup discards are
 never counted. A node enters TRAINING before its partner can enter UP, because
 the partner needs the aligned bit of this node's TRAIN words, so both ends
 count the same session's credits.
-A receiver accepts sequenced flits whenever it is aligned, so a node may start
-sending before its partner has left training.
+A node may start sending before its partner has left training. The partner's
+window takes those flits when it is open, and otherwise they are replayed
+after the partner's link up.
 The reorder window keeps the flits that it takes in TRAINING and releases
 them to the dispatch queues only from link up, because the ports take released
 flits only in link up. No credit is therefore returned before link up.
 
-Once a node has received the first non-pattern flit of the session, a full
-TRAIN block with the link-up bit clear means that the partner has been reset
-or has taken its link down. The node then takes its link down too.
+In UP, a whole TRAIN block without the link-up bit (counts 15 to 0 received in
+order in UP, with only SKIP flits between them) means that the partner has
+been reset or has taken its link down, if the node holds flits of the session
+or if the aligned bit is clear in every word of the block. A partner still in
+training after this node went up keeps its aligned bit set, so a block with
+the bit clear throughout shows a restart even before any flit of the session
+has arrived. The node then takes its link down too. The rule acts in UP with
+the receiver in or out of recovery, and not in TRAINING or DOWN.
 
 Clock offset and SKIP
 ~~~~~~~~~~~~~~~~~~~~~
@@ -612,9 +635,12 @@ until W_LAST or 16 locked cycles. A burst longer than 16 beats can be
 interrupted after each 16 locked cycles. A 16-beat write with every strobe set
 therefore takes 17 consecutive flits, one AW and sixteen W.
 
-An AW flit arms the lock, so that no SKIP or forced CTRL flit falls between
-the AW flit and the first W beat. The arming lapses after 16 cycles without a
-W beat.
+Each AW flit arms the lock, so that no SKIP or forced CTRL flit falls between
+the AW flit and the next W beat. The arming lapses 16 cycles after the latest
+AW flit if no W beat has been sent. An AW flit sent while a burst is locked
+arms the lock when that burst's lock ends. While a due SKIP waits for a lock
+or an arming to end, no new AW flit is sent, so the SKIP leaves at most 32
+cycles after it became due and the 512-flit bound holds.
 
 The slave port offers the AW flit of a burst only once the W_LAST flit of the
 previous burst has been sent and the burst's first beat is in its buffer (or
