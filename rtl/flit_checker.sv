@@ -207,6 +207,14 @@ module flit_checker
     end
   end
 
+  // Count a held failure that goes unmatched and a failure in recovery separately,
+  // since both can fall in one cycle
+  logic held_unmatched;
+  logic recovery_failure;
+
+  assign held_unmatched = drop_held | (replay_match & ((held_spare != check_spare) | (physical_differs == 9'd0)));
+  assign recovery_failure = flit_bad & !attribution_enable;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       attribution_valid <= 1'b0;
@@ -215,8 +223,7 @@ module flit_checker
     end else begin
       attribution_valid <= replay_match & (held_spare == check_spare) & (physical_differs != 9'd0);
       attribution_lanes <= physical_differs;
-      unattributed[0] <= drop_held | (replay_match & ((held_spare != check_spare) | (physical_differs == 9'd0)));
-      unattributed[1] <= flit_bad & !attribution_enable;
+      unattributed <= {1'b0, held_unmatched} + {1'b0, recovery_failure};
     end
   end
 
