@@ -53,9 +53,16 @@ package d2d_partner_pkg;
     int        train_count;
     int        train_blocks;
     bit        rx_aligned;
-    bit        peer_aligned_seen;
+    bit        peer_aligned;
     bit        session_seen;
     int        down_block_expect;
+    bit        down_block_unaligned;
+    bit        own_aligned_sent;
+    bit        peer_block_fresh;
+    bit        window_open;
+    int        aligned_words;
+    int        rogue_blocks;
+    int        rogue_left;
     int        tx_spare;
     int        rx_spare;
     bit [31:0] cycle;
@@ -99,6 +106,7 @@ package d2d_partner_pkg;
     int         garbage_slots;
     bit [11:0]  held_ack;
     bit [11:0]  held_release;
+    bit         corrupt_rx_armed;
 
     // Piggyback state sent to the DUT
     bit [11:0] pb_sent_ack;
@@ -200,6 +208,8 @@ package d2d_partner_pkg;
     real       w_beat_time[$];
     bit        meas_in_burst;
     bit        meas_burst_broken;
+    longint    meas_slot;
+    longint    meas_aw_slot;
 
     // Lane slots against core edges, for the lane clock's gain over the core clock
     longint    lane_slots;
@@ -306,7 +316,24 @@ package d2d_partner_pkg;
       w_started = 0;
       fails_since_ack = 0;
       w_beat_time.delete();
+      // Only a TRAIN block received whole in UP is a restart of the DUT
+      down_block_expect = -1;
       $display("[%0.1f ns] partner: link up", $realtime);
+    endfunction
+
+    // Training and window state of a new session
+    function void training_reset();
+      peer_aligned = 0;
+      session_seen = 0;
+      down_block_expect = -1;
+      down_block_unaligned = 0;
+      own_aligned_sent = 0;
+      peer_block_fresh = 0;
+      window_open = 0;
+      aligned_words = 0;
+      partner_aligned_words = 0;
+      rogue_blocks = 0;
+      rogue_left = 0;
     endfunction
 
     function void full_reset();
@@ -316,9 +343,7 @@ package d2d_partner_pkg;
       train_count = 15;
       train_blocks = 0;
       rx_aligned = 0;
-      peer_aligned_seen = 0;
-      session_seen = 0;
-      down_block_expect = -1;
+      training_reset();
       tx_spare = 8;
       rx_spare = 8;
       partner_tx_spare = 8;
@@ -347,16 +372,25 @@ package d2d_partner_pkg;
 
     function void link_down(string reason);
       partner_link_downs++;
-      partner_up = 0;
       $display("[%0.1f ns] partner: link down (%s)", $realtime, reason);
+      leave_session();
+    endfunction
+
+    // A restart that the test asks for: the receiver realigns and a new TRAIN block starts
+    function void restart(string reason);
+      partner_restarts++;
+      $display("[%0.1f ns] partner: restart (%s)", $realtime, reason);
+      leave_session();
+    endfunction
+
+    function void leave_session();
+      partner_up = 0;
       state = STATE_TRAIN;
       since_skip = 0;
       train_count = 15;
       train_blocks = 0;
       rx_aligned = 0;
-      peer_aligned_seen = 0;
-      session_seen = 0;
-      down_block_expect = -1;
+      training_reset();
       tx_spare = 8;
       rx_spare = 8;
       partner_tx_spare = 8;
@@ -381,7 +415,8 @@ package d2d_partner_pkg;
       bit [11:0] ack;
       bit [11:0] release_ptr;
       real horizon = $realtime + TX_PIPELINE * rx_period();
-      while (aw_free_pending.size() > 0 && aw_free_pending[0] + credit_delay * core_period_ns <= horizon) begin
+      while (aw_free_pending.size() > 0 &&
+             aw_free_pending[0] + (credit_delay + aw_credit_delay) * core_period_ns <= horizon) begin
         void'(aw_free_pending.pop_front());
         aw_freed++;
       end
@@ -963,16 +998,39 @@ package d2d_partner_pkg;
       slot_was_skip = 0;
       case (state)
         STATE_TRAIN: begin
+          // Restart in place of the TRAIN word with the given count, once aligned words have gone out
+          if (partner_restart_count >= 0 && aligned_words > 0 && train_count == partner_restart_count) begin
+            partner_restart_count = -1;
+            restart($sformatf("at count %0d, after %0d TRAIN words with the aligned bit", train_count, aligned_words));
+          end
+
           // Put an overdue SKIP between two TRAIN blocks
           if (partner_skip_all_slots && skip_overdue() && train_count == 15)
             skip_slot(1, word, meta);
           else begin
-            pattern_slot(pattern_word(CODE_TRAIN, {1'b0, rx_aligned, 2'b00}, 4'(train_count)), word, meta);
+            bit aligned_flag = rx_aligned && !partner_hide_aligned;
+            pattern_slot(pattern_word(CODE_TRAIN, {1'b0, aligned_flag, 2'b00}, 4'(train_count)), word, meta);
+            if (aligned_flag) begin
+              own_aligned_sent = 1;
+              aligned_words++;
+              partner_aligned_words = aligned_words;
+              partner_train_word = train_count;
+            end
             if (train_count == 0) begin
               train_count = 15;
               train_blocks++;
-              if ((rx_aligned && peer_aligned_seen && !partner_rogue) || (partner_rogue && train_blocks >= 4))
+
+              // A session that the test asks for, as if on an aligned word of the DUT's earlier session
+              if (partner_rogue_up_slots > 0 && rx_aligned && rogue_blocks >= partner_rogue_up_blocks) begin
+                rogue_left = partner_rogue_up_slots;
+                partner_rogue_up_slots = 0;
+                $display("[%0.1f ns] partner: going up for %0d slots as the test asks", $realtime, rogue_left);
                 enter_up();
+              end else if ((aligned_flag && peer_aligned && !partner_rogue && !partner_hold_training &&
+                            partner_restart_count < 0) || (partner_rogue && train_blocks >= 4))
+                enter_up();
+              else if (rx_aligned)
+                rogue_blocks++;
             end else
               train_count--;
           end
@@ -981,6 +1039,11 @@ package d2d_partner_pkg;
           since_pb++;
           up_slot(word, meta);
           train_count = (train_count == 0) ? 15 : train_count - 1;
+          if (rogue_left > 0) begin
+            rogue_left--;
+            if (rogue_left == 0)
+              link_down("end of the session that the test asked for");
+          end
         end
         default: ;
       endcase
@@ -995,6 +1058,19 @@ package d2d_partner_pkg;
 
     // Corrupt the next first transmission of a requested type
     function void inject_rx(inout bit [179:0] word, slot_meta_t meta);
+      // Corrupt a run of data slots that starts inside a write burst
+      if (corrupt_rx_slots > 0 && meta.flit && corrupt_rx_armed) begin
+        word[20*3 + 6] = !word[20*3 + 6];
+        corrupt_rx_slots--;
+        corrupt_rx_armed = corrupt_rx_slots > 0;
+        return;
+      end
+      if (corrupt_rx_slots > 0 && meta.flit && meta.first && meta.type_code == TYPE_W) begin
+        corrupt_rx_armed = 1;
+        $display("[%0.1f ns] partner: corrupting lane 3 in the next %0d data slots, after flit %0d", $realtime,
+                 corrupt_rx_slots, meta.seq);
+      end
+
       if (corrupt_partner_ctrl && meta.flit && meta.type_code == TYPE_CTRL) begin
         word[20 +: 20] = word[20 +: 20] ^ 20'h00010;
         injected_rx_unseq++;
@@ -1367,18 +1443,40 @@ package d2d_partner_pkg;
       if (code == CODE_SKIP)
         return;
 
-      // A full TRAIN block without the link-up bit after data means the DUT took its link down
+      // A whole TRAIN block without the link-up bit in UP is a restart of the DUT when flits of
+      // the session were taken or when no word of the block has the aligned bit
       if (code == CODE_TRAIN && !arg[3]) begin
-        if (count == 15)
+        if (count == 15) begin
           down_block_expect = 14;
-        else if (down_block_expect == int'(count)) begin
+          down_block_unaligned = !arg[2];
+        end else if (down_block_expect == int'(count)) begin
           down_block_expect = int'(count) - 1;
-          if (count == 0 && session_seen && state == STATE_UP)
-            link_down("DUT sent a TRAIN block without the link-up bit");
+          down_block_unaligned = down_block_unaligned && !arg[2];
+          if (count == 0 && state == STATE_UP && (session_seen || down_block_unaligned))
+            link_down(session_seen ? "DUT sent a TRAIN block without the link-up bit" :
+                                     "DUT sent a TRAIN block with neither flag");
         end else
           down_block_expect = -1;
       end else
         down_block_expect = -1;
+
+      // Training words of the DUT: the latest one gives its aligned bit. In training, one that
+      // follows flits of the session empties the window, because the DUT has left that session.
+      // Otherwise a block that began after this node sent its own aligned bit opens the window.
+      if (code == CODE_TRAIN && !arg[3] && !inverted) begin
+        peer_aligned = arg[2];
+        if (state == STATE_TRAIN && session_seen) begin
+          $display("[%0.1f ns] partner: TRAIN word after flits of the session, emptying the window", $realtime);
+          rx_session_reset();
+          session_seen = 0;
+          window_open = 0;
+          peer_block_fresh = 0;
+        end else if (count == 15) begin
+          peer_block_fresh = own_aligned_sent;
+          window_open = window_open || own_aligned_sent;
+        end else
+          window_open = window_open || peer_block_fresh;
+      end
 
       case (code)
         CODE_TRAIN: begin
@@ -1387,8 +1485,6 @@ package d2d_partner_pkg;
             rx_aligned = 1;
             rx_session_reset();
           end
-          if (arg[2])
-            peer_aligned_seen = 1;
           if (arg[3])
             last_peer_recovery = cycle;
           if (rec_state == REC_WAIT_RUN && arg[3]) begin
@@ -1465,6 +1561,9 @@ package d2d_partner_pkg;
       end
       if (!rx_aligned || partner_freeze)
         return;
+
+      // Any other slot breaks a TRAIN block
+      down_block_expect = -1;
       flit = destripe(lanes, rx_spare);
       if (!crc_good(flit)) begin
         partner_crc_errors++;
@@ -1484,6 +1583,10 @@ package d2d_partner_pkg;
       consecutive_fail = 0;
       if (rec_state == REC_IN_RUN)
         evaluate_run();
+
+      // In training the window takes flits only once it is open
+      if (state != STATE_UP && !window_open)
+        return;
       session_seen = 1;
       type_code = flit[147:144];
       case (type_code)
@@ -1549,6 +1652,7 @@ package d2d_partner_pkg;
       meas_trust = 1;
       meas_in_burst = 0;
       meas_burst_broken = 0;
+      meas_aw_slot = -1;
       dut_seq_next = 0;
       nak_pin_time.delete();
       nak_pin_first.delete();
@@ -1584,6 +1688,7 @@ package d2d_partner_pkg;
       bit         first;
 
       meas_first = 0;
+      meas_slot++;
       if (find_pattern(lanes, meas_spare, word)) begin
         bit [19:0] plain = plain_word(word);
         int        wire_lane = tx_stuck_wire >= 0 ? tx_stuck_wire / 20 : -1;
@@ -1597,6 +1702,10 @@ package d2d_partner_pkg;
         if (plain[19:12] == CODE_SKIP) begin
           tx_skip_flits++;
           meas_since_skip = 0;
+          // An AW flit arms the burst lock for 16 cycles, until the next W beat
+          if (meas_aw_slot >= 0 && meas_slot - meas_aw_slot <= 16)
+            bench_error($sformatf("DUT sent a SKIP flit %0d slots after an AW flit, before the next W beat",
+                                  meas_slot - meas_aw_slot));
         end else
           meas_skip_gap();
         if (plain[19:12] == CODE_RECOVER)
@@ -1624,6 +1733,7 @@ package d2d_partner_pkg;
           meas_blind = 1;
           meas_trust = 0;
         end
+        meas_aw_slot = -1;
         return;
       end
       // The spare lane carries a TRAIN word with count 0 and the sender's current flags
@@ -1647,6 +1757,8 @@ package d2d_partner_pkg;
       type_code = flit[147:144];
       payload = flit[143:16];
       meas_session = 1;
+      if (is_w_beat(type_code))
+        meas_aw_slot = -1;
       meas_skip_gap();
       if (meas_in_burst && !is_w_beat(type_code) && type_code != TYPE_WSTRB)
         meas_burst_broken = 1;
@@ -1715,6 +1827,7 @@ package d2d_partner_pkg;
         case (type_code)
           TYPE_AW: begin
             tx_aw_flits++;
+            meas_aw_slot = meas_slot;
             meas_aw_time.push_back(pin_time);
             meas_aw_len.push_back(payload[24:17]);
           end
@@ -1974,7 +2087,7 @@ package d2d_partner_pkg;
 
         // Release one flit a cycle from the window head
         ack_ring[cycle % 512] = {rx_ack, rx_head};
-        if (rx_aligned && rx_valid[rx_head[7:0]] && 12'(rx_ack - rx_head) != 0) begin
+        if (state == STATE_UP && rx_aligned && rx_valid[rx_head[7:0]] && 12'(rx_ack - rx_head) != 0) begin
           rx_valid[rx_head[7:0]] = 0;
           // Copies half a wrap behind the head can no longer come back as duplicates
           rx_copy_valid[12'(rx_head + 12'd2048)] = 0;
@@ -2024,6 +2137,8 @@ package d2d_partner_pkg;
       lane_slots = 0;
       core_edges = 0;
       gain_mark = -1000000;
+      meas_slot = 0;
+      corrupt_rx_armed = 0;
     endfunction
 
   endclass

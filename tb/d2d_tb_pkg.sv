@@ -239,6 +239,21 @@ package d2d_tb_pkg;
   bit  partner_hold_w = 0;
   bit  partner_slave_w_after_b = 0;
   int  partner_b_latency = 4;
+  // Restart the partner's training in place of its TRAIN word with this count, once it has sent
+  // TRAIN words with its aligned bit; it stays in training until then
+  int  partner_restart_count = -1;
+  // Keep the partner in training, or its aligned bit clear as if its receiver had not aligned
+  bit  partner_hold_training = 0;
+  bit  partner_hide_aligned = 0;
+  // Take the partner up at the end of an aligned TRAIN block, after this many such blocks,
+  // whatever the DUT's aligned bit, for this many slots, and then down again
+  int  partner_rogue_up_slots = 0;
+  int  partner_rogue_up_blocks = 0;
+  // Invert one bit of lane 3 in this many consecutive data slots towards the DUT, from the
+  // slot after a W beat that is not the last of its burst
+  int  corrupt_rx_slots = 0;
+  // Extra delay of the partner's AW credit returns, in core cycles
+  int  aw_credit_delay = 0;
   bit [11:0] forced_nak_first[$];
   bit [7:0]  forced_nak_count[$];
   bit  record_duplicates = 0;
@@ -299,6 +314,9 @@ package d2d_tb_pkg;
   int partner_stream_skips = 0;
   int partner_pb_refreshes = 0;
   int partner_two_lane_downs = 0;
+  int partner_restarts = 0;
+  int partner_aligned_words = 0;
+  int partner_train_word = -1;
 
   // Measurements at the DUT's pins
   real span_sum = 0.0;

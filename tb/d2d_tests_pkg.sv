@@ -574,7 +574,54 @@ package d2d_tests_pkg;
       stale_piggyback();
       inverted_code_plain_tail();
       two_gaps_one_nak();
+      failure_runs_in_bursts();
       print_nak_figure();
+    endtask
+
+    // Runs of consecutive failed slots towards the DUT that start inside a write burst. The run
+    // drops the held failure while a failure in recovery is checked, and both must be counted, so
+    // that the unattributed count is the CRC error count less the errors charged to lanes.
+    task failure_runs_in_bursts();
+      int runs[3] = '{6, 7, 12};
+      reg_write(REG_LANE_THRESHOLD, 64);
+      foreach (runs[r]) begin
+        int crc_before;
+        int crc_after;
+        int unattributed_before;
+        int unattributed_after;
+        int lanes_before = 0;
+        int lanes_after = 0;
+        int value;
+        wait_idle(6000, "traffic before a run of failed slots");
+        reg_value(REG_CRC_ERRORS, crc_before);
+        reg_value(REG_UNATTRIBUTED, unattributed_before);
+        for (int p = 0; p < 9; p++) begin
+          reg_value(REG_LANE_ERRORS + 12'(4 * p), value);
+          lanes_before += value;
+        end
+        note($sformatf("%0d consecutive slots towards the DUT failed on lane 3, from inside a write burst", runs[r]));
+        corrupt_rx_slots = runs[r];
+        for (int i = 0; i < 4; i++)
+          remote_write(8'(56 + i), 48'h0018_6000_0000 + 48'(16 * r + i) * 48'h100, 16, 3'd4, 0);
+        `WAIT_UNTIL(corrupt_rx_slots == 0, 2000, "the run of failed slots")
+        wait_idle(6000, "traffic after a run of failed slots");
+        cycles(50);
+        reg_value(REG_CRC_ERRORS, crc_after);
+        reg_value(REG_UNATTRIBUTED, unattributed_after);
+        for (int p = 0; p < 9; p++) begin
+          reg_value(REG_LANE_ERRORS + 12'(4 * p), value);
+          lanes_after += value;
+        end
+        note($sformatf("CRC_ERROR_COUNT +%0d, UNATTRIBUTED_ERROR_COUNT +%0d, lane counts +%0d", crc_after - crc_before,
+                       unattributed_after - unattributed_before, lanes_after - lanes_before));
+        check(crc_after - crc_before == runs[r],
+              $sformatf("CRC_ERROR_COUNT rose by %0d for %0d failed slots", crc_after - crc_before, runs[r]));
+        check(unattributed_after - unattributed_before == crc_after - crc_before - (lanes_after - lanes_before),
+              $sformatf("UNATTRIBUTED_ERROR_COUNT rose by %0d for %0d CRC errors with %0d charged to lanes",
+                        unattributed_after - unattributed_before, crc_after - crc_before, lanes_after - lanes_before));
+      end
+      check(partner_link_downs == 0 && link_drops == 0, "the link went down under runs of failed slots");
+      check_memories();
     endtask
 
     // Lose the AW and the W_LAST flit of one write towards the DUT while the DUT sends write
@@ -1060,6 +1107,70 @@ package d2d_tests_pkg;
       reg_expect(REG_IRQ_STATUS, 32'h8, 32'h8, "IRQ_STATUS train error");
       check(vif.sb_irq == 1'b1, "sb_irq is low with the train error enabled");
       check(s_reads_accepted == reads_before, "the slave port accepted a read while training");
+      skew_search_restarts();
+    endtask
+
+    // Start the DUT's search at every phase of the partner's TRAIN blocks, by a core reset while
+    // the partner trains, with one lane late by the skew tolerance. A late lane that still holds
+    // its word with count 15 when the early lanes have passed theirs must not give a train error.
+    // One word more is still a train error.
+    task skew_search_restarts();
+      bit [31:0] status;
+      bit [31:0] pending;
+      int        errors_seen = 0;
+      note("restoring the partner and both ends for searches that start inside TRAIN blocks");
+      partner_rogue = 0;
+      expect_no_delivery = 0;
+      hold_both_ends_in_reset();
+      rx_ppm = 0.0;
+      foreach (rx_skew[p])
+        rx_skew[p] = 0;
+      release_both_ends();
+      wait_link_up(3000, "before searches inside TRAIN blocks");
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+
+      for (int round = 0; round < 48; round++) begin
+        int late = (round * 5) % 9;
+        bit beyond = round >= 40;
+        foreach (rx_skew[p])
+          rx_skew[p] = (p == late) ? SKEW_TOLERANCE + int'(beyond) : 0;
+
+        // Take the partner into training, then reset the DUT at a chosen phase of its blocks
+        reg_write(REG_CTRL, 0);
+        `WAIT_UNTIL(!partner_up, 1000, "partner link down after link_enable was cleared")
+        cycles(20 + round % 16);
+        #(core_period_ns * (0.1 + 0.2 * (round % 4)));
+        vif.core_rst_n = 1'b0;
+        cycles(4);
+        #(core_period_ns / 4.0);
+        vif.core_rst_n = 1'b1;
+        expect_never_up = beyond;
+        reg_write(REG_IRQ_STATUS, 32'h1F);
+        reg_write(REG_CTRL, 1);
+        if (!beyond) begin
+          wait_link_up(3000, $sformatf("training with lane %0d late by %0d words, round %0d", late,
+                                       SKEW_TOLERANCE, round));
+          reg_read(REG_STATUS, status);
+          reg_read(REG_IRQ_STATUS, pending);
+          if (status[8] || pending[IRQ_TRAIN_ERROR]) begin
+            errors_seen++;
+            bench_error($sformatf("train error with lane %0d late by %0d words, search started in round %0d (STATUS 0x%08h, IRQ_STATUS 0x%08h)",
+                                  late, SKEW_TOLERANCE, round, status, pending));
+          end
+        end else begin
+          cycles(400);
+          reg_read(REG_STATUS, status);
+          reg_read(REG_IRQ_STATUS, pending);
+          check(status[8] && pending[IRQ_TRAIN_ERROR],
+                $sformatf("no train error with lane %0d late by %0d words, round %0d (STATUS 0x%08h, IRQ_STATUS 0x%08h)",
+                          late, SKEW_TOLERANCE + 1, round, status, pending));
+          check(status[2] == 0, "STATUS shows the receiver aligned one word beyond the skew tolerance");
+        end
+      end
+      note($sformatf("40 searches at the skew tolerance, %0d train errors; 8 searches one word beyond it", errors_seen));
+      expect_never_up = 0;
+      foreach (rx_skew[p])
+        rx_skew[p] = 0;
     endtask
 
     // Realign on a TRAIN run with lanes 0 and 1 silent and the spare lane 8 six words late. Wire 1
@@ -1425,7 +1536,148 @@ package d2d_tests_pkg;
       expect_link_stable = 0;
       partner_core_reset();
       skips_in_training();
+      restart_in_training();
+      reset_after_aligned_words(0);
+      reset_after_aligned_words(1);
+      stale_session_flits();
       print_nak_figure();
+    endtask
+
+    // Traffic both ways after a restart, which must cross in the new session
+    task traffic_after_restart(int round, string what);
+      bit [47:0] base = 48'h0019_0000_0000 + 48'(round) * 48'h1000;
+      local_write(8'(40), base, 4, 3'd4, 0);
+      local_read(8'(41), base + 48'h100, 2, 3'd4);
+      remote_write(8'(42), base + 48'h200, 4, 3'd4, 0);
+      remote_read(8'(43), base + 48'h300, 2, 3'd4);
+      wait_idle(2000, what);
+      check_lines(1, base, 4, what);
+      check_lines(0, base + 48'h200, 4, what);
+    endtask
+
+    // Reset the partner in UP, and restart it in its next training at each count of a block in
+    // turn, once it has sent TRAIN words with its aligned bit. The new block's word with count 15
+    // thus reaches the DUT at every count of the DUT's own block, the last word (count 0)
+    // included, where the DUT must judge the partner's aligned bit from that very word.
+    task restart_in_training();
+      for (int round = 0; round < 32; round++) begin
+        int restarts_before = partner_restarts;
+        int count = 15 - round % 16;
+        wait_idle(3000, "traffic before a restart in training");
+        note($sformatf("partner reset in UP, then a restart at count %0d of its first aligned TRAIN words", count));
+        partner_restart_count = count;
+        #(core_period_ns * 0.3);
+        vif.partner_reset = 1'b1;
+        cycles(4 + round / 16);
+        #(core_period_ns / 4.0);
+        vif.partner_reset = 1'b0;
+        `WAIT_UNTIL(partner_restarts > restarts_before, 2000, "the partner's restart in training")
+        wait_link_up(3000, $sformatf("after a restart at count %0d", count));
+        traffic_after_restart(round, "traffic after a restart in training");
+      end
+    endtask
+
+    // Reset one end, and reset it again for 2 cycles once it has sent TRAIN words with its aligned
+    // bit, with zeros on its lanes meanwhile. The other end may enter UP inside the short reset, and
+    // must come down again on the TRAIN block without either flag that follows it.
+    task reset_after_aligned_words(bit dut_end);
+      string who = dut_end ? "DUT" : "partner";
+      for (int round = 0; round < 16; round++) begin
+        int flagged_before;
+        int count = 15 - round;
+        wait_idle(3000, "traffic before a short reset during training");
+        if (dut_end)
+          note($sformatf("DUT reset, then reset again for 2 cycles after %0d TRAIN words with its aligned bit",
+                         round + 1));
+        else
+          note($sformatf("partner reset, then reset again for 2 cycles after its aligned TRAIN word with count %0d",
+                         count));
+        #(core_period_ns * 0.3);
+        if (dut_end) begin
+          // The partner shows its aligned bit clear, so that the DUT goes on training
+          partner_hide_aligned = 1;
+          vif.core_rst_n = 1'b0;
+        end else begin
+          partner_hold_training = 1;
+          vif.partner_reset = 1'b1;
+        end
+        cycles(10);
+        #(core_period_ns / 4.0);
+        flagged_before = tx_train_flagged;
+        if (dut_end) begin
+          vif.core_rst_n = 1'b1;
+          `WAIT_UNTIL(tx_train_flagged >= flagged_before + round + 1, 2000,
+                      "TRAIN words with the aligned bit from the DUT")
+        end else begin
+          vif.partner_reset = 1'b0;
+          `WAIT_UNTIL(partner_aligned_words > 0 && partner_train_word == count, 2000,
+                      "TRAIN words with the aligned bit from the partner")
+        end
+        #(core_period_ns * 0.3);
+        partner_hide_aligned = 0;
+        partner_hold_training = 0;
+        if (dut_end)
+          vif.core_rst_n = 1'b0;
+        else
+          vif.partner_reset = 1'b1;
+        cycles(2);
+        #(core_period_ns / 4.0);
+        if (dut_end)
+          vif.core_rst_n = 1'b1;
+        else
+          vif.partner_reset = 1'b0;
+        wait_link_up(3000, $sformatf("after a 2-cycle %s reset during training (round %0d)", who, round));
+        traffic_after_restart(32 * int'(dut_end) + round + 100, "traffic after a 2-cycle reset during training");
+      end
+    endtask
+
+    // The DUT restarts, by a core reset or by link_enable, and is back in training while the
+    // partner goes up as if on an aligned word of the DUT's earlier session. The partner sends
+    // writes and reads for 24 slots and goes down again. Its own TRAIN words show the aligned bit
+    // clear meanwhile, so the DUT stays in training. None of those flits may reach the DUT's
+    // ports, before or after the next link up, and the next session's flits with the same
+    // sequence numbers must not be taken for duplicates.
+    task stale_session_flits();
+      for (int round = 0; round < 12; round++) begin
+        bit [127:0] expected_before[bit [47:0]];
+        bit [47:0]  base = 48'h001B_0000_0000 + 48'(round) * 48'h1000;
+        int         downs_before;
+        wait_idle(3000, "traffic before a short partner session");
+        downs_before = partner_link_downs;
+        note($sformatf("DUT restart by %s, partner up after %0d aligned TRAIN blocks for 24 slots",
+                       round % 2 == 0 ? "core reset" : "link_enable", round / 4));
+        if (round % 2 == 0) begin
+          #(core_period_ns * 0.3);
+          vif.core_rst_n = 1'b0;
+          cycles(10 + round);
+          #(core_period_ns / 4.0);
+          vif.core_rst_n = 1'b1;
+        end else begin
+          reg_write(REG_CTRL, 0);
+          `WAIT_UNTIL(!vif.sb_link_up, 1000, "link down after link_enable was cleared")
+        end
+        `WAIT_UNTIL(partner_link_downs > downs_before, 1000, "partner link down after the DUT's restart")
+
+        // Queue the short session's traffic; it never completes, so keep the memory expectations
+        expected_before = local_expected;
+        for (int i = 0; i < 2; i++) begin
+          remote_write(8'(44 + i), base + 48'(i) * 48'h100, 4, 3'd4, 0);
+          remote_read(8'(46 + i), base + 48'h800 + 48'(i) * 48'h100, 2, 3'd4);
+        end
+        partner_rogue_up_blocks = round / 4;
+        partner_rogue_up_slots = 24;
+        partner_hide_aligned = 1;
+        if (round % 2 == 1)
+          reg_write(REG_CTRL, 1);
+        `WAIT_UNTIL(partner_rogue_up_slots == 0, 2000, "the partner's short session")
+        `WAIT_UNTIL(partner_link_downs > downs_before + 1, 200, "the end of the partner's short session")
+        partner_hide_aligned = 0;
+        local_expected = expected_before;
+        wait_link_up(3000, "after the partner's short session");
+        cycles(100);
+        check(m_aw_expect.size() == 0 && m_ar_expect.size() == 0, "write or read expected at m_axi after the short session");
+        traffic_after_restart(64 + round, "traffic after the partner's short session");
+      end
     endtask
 
     // Reset the lane domain between a restripe request and its marker. The receiver realigns
@@ -1977,6 +2229,34 @@ package d2d_tests_pkg;
       check(rate_240 >= 48.0 / 264.0,
             $sformatf("write rate %0.3f with credits after 240 cycles is below 48 per round trip", rate_240));
       counters_expect(0, 0, 0, 0, 0, "after slow credits");
+      check_memories();
+      skips_with_short_aw_credits();
+    endtask
+
+    // One-beat writes, each followed by a 16-beat write with partial strobes, with the partner's
+    // AW credits returned late and the local master's write data at about half rate. A one-beat
+    // write's W_LAST flit then leaves ahead of its AW flit, the next burst's AW flit follows within
+    // 16 cycles, and that burst's first beat waits for its group of eight, more than 16 cycles
+    // after the first AW flit. No SKIP flit may fall between the second AW flit and its first W
+    // beat, and the SKIP flits must still come at least once every 512 flits.
+    task skips_with_short_aw_credits();
+      int skips_before = tx_skip_flits;
+      int aw_before = tx_aw_flits;
+      int start = cycle_count;
+      note("pairs of a one-beat write and a 16-beat write with partial strobes, AW credits returned late");
+      aw_credit_delay = 120;
+      s_valid_gaps = 50;
+      tx_skip_gap_max = 0;
+      for (int i = 0; i < 160; i++) begin
+        local_write(8'(i % 4), 48'h0031_0000_0000 + 48'(i) * 48'h200, 1, 3'd4, 0);
+        local_write(8'(4 + i % 4), 48'h0031_0000_0100 + 48'(i) * 48'h200, 16, 3'd4, 2);
+      end
+      wait_idle(30000, "writes with AW credits returned late");
+      aw_credit_delay = 0;
+      s_valid_gaps = 0;
+      note($sformatf("%0d AW flits and %0d SKIP flits in %0d cycles, at most %0d slots between SKIP flits",
+                     tx_aw_flits - aw_before, tx_skip_flits - skips_before, cycle_count - start, tx_skip_gap_max));
+      check(tx_skip_gap_max < 512, $sformatf("%0d slots without a SKIP flit", tx_skip_gap_max));
       check_memories();
     endtask
 

@@ -411,12 +411,13 @@ module elvan_d2d_tb;
       "workload": watchdog_ns = 10000.0;
       "crc_errors": watchdog_ns = 25000.0;
       "lane_stuck_rx": watchdog_ns = 30000.0;
-      "skew_offset": watchdog_ns = 60000.0;
+      "skew_offset": watchdog_ns = 75000.0;
       "rready_hold": watchdog_ns = 18000.0;
       "narrow_interleave": watchdog_ns = 5000.0;
-      "resets": watchdog_ns = 30000.0;
+      "resets": watchdog_ns = 45000.0;
       "link_failure": watchdog_ns = 12000.0;
       "recovery_timeout": watchdog_ns = 70000.0;
+      "slow_credits": watchdog_ns = 15000.0;
       default: watchdog_ns = 9000.0;
     endcase
     if ($value$plusargs("watchdog_ns=%f", watchdog_ns))
