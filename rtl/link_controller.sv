@@ -152,6 +152,7 @@ module link_controller
   // Link-level decisions
   logic        go_down;
   logic        go_up;
+  logic        clear_blocks_sent;
   logic        replay_full;
   logic        timer_expired;
   logic        timer_hold;
@@ -226,7 +227,7 @@ module link_controller
   // Lane maps: the dropped lane is the spare
   assign active_lanes = ~(9'd1 << rx_spare);
   assign required_lanes = rx_restriped ? active_lanes : 9'h1FF;
-  assign train_arg = {link_up, (state != STATE_DOWN) & rx_aligned, 2'b00};
+  assign train_arg = {link_up, (state != STATE_DOWN) & rx_aligned & clear_blocks_sent, 2'b00};
 
   // Cleanup ends when both ports have drained
   always_ff @(posedge clk) begin
@@ -295,8 +296,34 @@ module link_controller
     end
   end
 
+  // Hold the aligned bit clear for three whole blocks after reset and after each
+  // entry into DOWN. A partner that went up on this node's earlier words then sees
+  // a whole block with the bit clear and goes down, and its first words in DOWN
+  // reach this node before it can go up, since a round trip is under 48 cycles.
+  localparam logic [1:0] CLEAR_BLOCKS = 2'd3;
+
+  logic       enter_down;
+  logic       clear_started;
+  logic [1:0] clear_count;
+
+  assign enter_down = go_down | (link_training & !link_enable);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || enter_down) begin
+      clear_started <= 1'b0;
+      clear_count <= 2'd0;
+    end else if (train_granted && train_count == 4'hF) begin
+      clear_started <= 1'b1;
+    end else if (train_granted && train_count == 4'd0 && clear_started && clear_count != CLEAR_BLOCKS) begin
+      clear_count <= clear_count + 2'd1;
+    end
+  end
+
+  assign clear_blocks_sent = (clear_count == CLEAR_BLOCKS);
+
   // Training ends with the last word of a block
-  assign go_up = (state == STATE_TRAINING) & rx_aligned & partner_aligned_now & train_granted & (train_count == 4'd0) & link_enable;
+  assign go_up = (state == STATE_TRAINING) & rx_aligned & clear_blocks_sent & partner_aligned_now & train_granted &
+                 (train_count == 4'd0) & link_enable;
 
   // Partner restart: a whole TRAIN block without the link-up bit
   logic restart_unaligned;
@@ -356,7 +383,7 @@ module link_controller
   always_ff @(posedge clk) begin
     if (!rst_n || state != STATE_TRAINING || !rx_aligned) begin
       own_aligned_sent <= 1'b0;
-    end else if (train_granted) begin
+    end else if (train_granted && train_arg[2]) begin
       own_aligned_sent <= 1'b1;
     end
   end
