@@ -432,9 +432,20 @@ After core reset a node starts in state TRAINING. State DOWN is entered only
 from a link failure or from ``CTRL.link_enable`` being cleared. A node in DOWN
 sends TRAIN blocks with both flag bits clear.
 
-A node enters link up (state UP) once its receiver is aligned, the partner's
-latest TRAIN word without the link-up bit has the aligned bit set, and the node
-has sent the last word (count 0) of its current TRAIN block. The latest word
+After reset and after each entry into DOWN, a node holds its aligned bit clear
+until it has sent three whole TRAIN blocks, counted from its first word with
+count 15 after the reset or the entry into DOWN. Blocks sent in DOWN count. A
+partner that went up on the node's earlier words thus receives a whole block
+with the aligned bit clear throughout and goes down (see the restart rule
+below). Its first words in DOWN reach the node before the node can go up,
+because the round trip from the node's last word of that block to the node's
+check of the partner's first word in DOWN is shorter than 48 cycles, the span
+of three blocks.
+
+A node enters link up (state UP) once its receiver is aligned, it has sent its
+three clear blocks, the partner's latest TRAIN word without the link-up bit has
+the aligned bit set, and the node has sent the last word (count 0) of its
+current TRAIN block. The latest word
 includes one checked in that same cycle, so a partner that restarts just then,
 with a new block whose flag bits are clear, keeps the node in TRAINING. On entering UP the sequence numbers, ACK and
 release pointers start at 0, the request credits are set to the partner's
