@@ -11,6 +11,7 @@ package d2d_partner_pkg;
   localparam int WRITE_LATENCY = 4;
   localparam int SKIP_URGENT_EXTRA = 192;
   localparam int PB_REFRESH_CYCLES = 256;
+  localparam int CLEAR_BLOCKS = 3;
 
   localparam int STATE_OFF = 0;
   localparam int STATE_TRAIN = 1;
@@ -25,6 +26,8 @@ package d2d_partner_pkg;
     bit        flit;
     bit        first;
     bit        pattern;
+    bit        block_start;
+    bit        clear_end;
     bit        nak;
     bit [11:0] nak_first;
     bit [3:0]  type_code;
@@ -47,11 +50,25 @@ package d2d_partner_pkg;
     bit [31:0] due;
   } b_job_t;
 
+  // Show the aligned bit again from the TRAIN word with this count, once it may be shown
+  int partner_show_aligned_count = -1;
+  // SKIP flits to put ahead of the next TRAIN block, once the aligned bit may be shown
+  int partner_training_skips = 0;
+  // Links taken down on a TRAIN block of the DUT with the aligned bit clear throughout, with no flit of the session
+  int partner_unaligned_block_downs = 0;
+
+  // Restart turnaround at the DUT's pins, from the last word of a whole clear TRAIN block to the first
+  // TRAIN word with neither flag
+  int restart_turnaround_max = -1;
+  int restart_turnaround_count = 0;
+
   class partner_model;
     // Link state
     int        state;
     int        train_count;
     int        train_blocks;
+    int        clear_blocks;
+    bit        block_clear;
     bit        rx_aligned;
     bit        peer_aligned;
     bit        session_seen;
@@ -198,6 +215,10 @@ package d2d_partner_pkg;
     bit        meas_blind;
     bit        meas_trust;
     bit        meas_first;
+    bit        dut_tx_up;
+    bit        block_seen_up;
+    bit        restart_pending;
+    real       restart_pin_time;
     real       nak_pin_time[$];
     bit [11:0] nak_pin_first[$];
     bit [11:0] gap_seq[$];
@@ -342,6 +363,8 @@ package d2d_partner_pkg;
       since_skip = 0;
       train_count = 15;
       train_blocks = 0;
+      clear_blocks = 0;
+      block_clear = 0;
       rx_aligned = 0;
       training_reset();
       tx_spare = 8;
@@ -389,6 +412,8 @@ package d2d_partner_pkg;
       since_skip = 0;
       train_count = 15;
       train_blocks = 0;
+      clear_blocks = 0;
+      block_clear = 0;
       rx_aligned = 0;
       training_reset();
       tx_spare = 8;
@@ -993,6 +1018,7 @@ package d2d_partner_pkg;
     endfunction
 
     function void tx_slot(output bit [179:0] word, output slot_meta_t meta);
+      bit clear_done;
       word = '0;
       meta = '0;
       slot_was_skip = 0;
@@ -1004,12 +1030,37 @@ package d2d_partner_pkg;
             restart($sformatf("at count %0d, after %0d TRAIN words with the aligned bit", train_count, aligned_words));
           end
 
-          // Put an overdue SKIP between two TRAIN blocks
+          // Put an overdue SKIP between two TRAIN blocks, or the SKIP flits that the test asks for
+          // once the aligned bit may be shown, which moves this node's blocks against the DUT's
+          clear_done = clear_blocks >= CLEAR_BLOCKS;
           if (partner_skip_all_slots && skip_overdue() && train_count == 15)
             skip_slot(1, word, meta);
-          else begin
-            bit aligned_flag = rx_aligned && !partner_hide_aligned;
+          else if (partner_training_skips > 0 && train_count == 15 && rx_aligned && clear_done) begin
+            skip_slot(0, word, meta);
+            partner_training_skips--;
+          end else begin
+            bit aligned_flag;
+
+            // Show the aligned bit from the word with the count that the test asks for
+            if (partner_hide_aligned && partner_show_aligned_count == train_count && rx_aligned && clear_done) begin
+              partner_hide_aligned = 0;
+              partner_show_aligned_count = -1;
+              $display("[%0.1f ns] partner: showing the aligned bit from count %0d", $realtime, train_count);
+            end
+
+            // Hold the aligned bit clear for three whole blocks after a reset or a link down
+            aligned_flag = rx_aligned && !partner_hide_aligned && clear_done;
             pattern_slot(pattern_word(CODE_TRAIN, {1'b0, aligned_flag, 2'b00}, 4'(train_count)), word, meta);
+            if (train_count == 15) begin
+              meta.block_start = 1;
+              block_clear = 1;
+            end
+            block_clear = block_clear && !aligned_flag;
+            if (train_count == 0) begin
+              meta.clear_end = block_clear;
+              if (clear_blocks < CLEAR_BLOCKS)
+                clear_blocks++;
+            end
             if (aligned_flag) begin
               own_aligned_sent = 1;
               aligned_words++;
@@ -1452,9 +1503,12 @@ package d2d_partner_pkg;
         end else if (down_block_expect == int'(count)) begin
           down_block_expect = int'(count) - 1;
           down_block_unaligned = down_block_unaligned && !arg[2];
-          if (count == 0 && state == STATE_UP && (session_seen || down_block_unaligned))
+          if (count == 0 && state == STATE_UP && (session_seen || down_block_unaligned)) begin
+            if (!session_seen)
+              partner_unaligned_block_downs++;
             link_down(session_seen ? "DUT sent a TRAIN block without the link-up bit" :
                                      "DUT sent a TRAIN block with neither flag");
+          end
         end else
           down_block_expect = -1;
       end else
@@ -1716,7 +1770,20 @@ package d2d_partner_pkg;
           meas_burst_broken = 1;
         if (plain[19:12] == CODE_TRAIN && plain[11:10] != 2'b00)
           tx_train_flagged++;
+        // Restart turnaround, timed like the NAK recovery
+        if (plain[19:12] == CODE_TRAIN && plain[11:10] == 2'b00 && restart_pending) begin
+          int cycles = int'($ceil((pin_time - restart_pin_time) / core_period_ns - 1.0e-6));
+          restart_turnaround_count++;
+          if (cycles > restart_turnaround_max)
+            restart_turnaround_max = cycles;
+          $display("[%0.1f ns] measure: restart turnaround %0d cycles", $realtime, cycles);
+          if (cycles >= 24)
+            bench_error($sformatf("DUT took %0d cycles from a whole clear TRAIN block to its first TRAIN word with neither flag, the bound is 23",
+                                  cycles));
+        end
         if (plain[19:12] == CODE_TRAIN && !plain[11]) begin
+          dut_tx_up = 0;
+          restart_pending = 0;
           tx_train_down_words++;
           if (meas_session)
             meas_reset();
@@ -1757,6 +1824,7 @@ package d2d_partner_pkg;
       type_code = flit[147:144];
       payload = flit[143:16];
       meas_session = 1;
+      dut_tx_up = 1;
       if (is_w_beat(type_code))
         meas_aw_slot = -1;
       meas_skip_gap();
@@ -2021,6 +2089,14 @@ package d2d_partner_pkg;
         if (last_meta.flit && last_meta.first && is_w_beat(last_meta.type_code))
           w_beat_time.push_back($realtime);
 
+        // A whole clear TRAIN block that reaches the pins while the DUT is up must take it down
+        if (last_meta.block_start)
+          block_seen_up = dut_tx_up;
+        if (last_meta.clear_end && block_seen_up && dut_tx_up && !restart_pending) begin
+          restart_pending = 1;
+          restart_pin_time = $realtime;
+        end
+
         // The DUT sees a corrupted flit's gap with the next new flit. When the replay comes
         // first, no gap shows, and the held flit cannot be matched to a lane.
         if (gap_seq.size() > 0 && last_meta.flit && is_sequenced(last_meta.type_code)) begin
@@ -2139,6 +2215,9 @@ package d2d_partner_pkg;
       gain_mark = -1000000;
       meas_slot = 0;
       corrupt_rx_armed = 0;
+      dut_tx_up = 0;
+      block_seen_up = 0;
+      restart_pending = 0;
     endfunction
 
   endclass

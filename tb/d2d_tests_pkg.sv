@@ -14,9 +14,14 @@
 
 package d2d_tests_pkg;
   import d2d_tb_pkg::*;
+  import d2d_partner_pkg::*;
 
   class bench_tests;
     virtual bench_if vif;
+    // Tallies of the link_enable pulse case. They are members with initial values, because Verilator
+    // gave zero after the loop for the same counters set at the head of the task.
+    int race_rounds = 0;
+    int longest_pulse = 0;
 
     function new(virtual bench_if bench);
       vif = bench;
@@ -338,6 +343,15 @@ package d2d_tests_pkg;
       if (nak_recovery_count > 0) begin
         $display("FIGURE nak_recovery_cycles %0d", nak_recovery_max);
         check(nak_recovery_max <= 16, $sformatf("NAK recovery took %0d cycles, the limit is 16", nak_recovery_max));
+      end
+    endtask
+
+    task print_restart_figure();
+      check(restart_turnaround_count > 0, "no restart of the partner was timed at the DUT's pins");
+      if (restart_turnaround_count > 0) begin
+        $display("FIGURE restart_turnaround_cycles %0d", restart_turnaround_max);
+        note($sformatf("%0d restarts timed, the longest turnaround %0d cycles", restart_turnaround_count,
+                       restart_turnaround_max));
       end
     endtask
 
@@ -1540,7 +1554,9 @@ package d2d_tests_pkg;
       reset_after_aligned_words(0);
       reset_after_aligned_words(1);
       stale_session_flits();
+      enable_pulse_after_partner_up();
       print_nak_figure();
+      print_restart_figure();
     endtask
 
     // Traffic both ways after a restart, which must cross in the new session
@@ -1678,6 +1694,78 @@ package d2d_tests_pkg;
         check(m_aw_expect.size() == 0 && m_ar_expect.size() == 0, "write or read expected at m_axi after the short session");
         traffic_after_restart(64 + round, "traffic after the partner's short session");
       end
+    endtask
+
+    // Clear link_enable and set it again with two register writes back to back. The span between
+    // the two write responses stands for the time that link_enable is clear, mostly under a block.
+    task enable_pulse(output int span);
+      lite_cmd_t command = '0;
+      int first_response;
+      command.write = 1;
+      command.addr = REG_CTRL;
+      command.strb = 4'hF;
+      command.data = 0;
+      lite_cmd_q.push_back(command);
+      command.data = 1;
+      lite_cmd_q.push_back(command);
+      `WAIT_UNTIL(lite_result_q.size() >= 1, 200, "the first write of the link_enable pulse")
+      first_response = cycle_count;
+      `WAIT_UNTIL(lite_result_q.size() >= 2, 200, "the second write of the link_enable pulse")
+      span = cycle_count - first_response;
+      while (lite_result_q.size() > 0) begin
+        lite_result_t result = lite_result_q.pop_front();
+        check(result.bresp == RESP_OKAY, "a write of the link_enable pulse was not answered OKAY");
+      end
+    endtask
+
+    // The partner goes up on the DUT's aligned TRAIN words, and link_enable of the DUT is cleared for
+    // about a block before the DUT can follow. The partner then holds no flit of the session,
+    // so only a DUT block with the aligned bit clear throughout takes it down. Without the clear
+    // blocks after DOWN the DUT's next block is clear and then aligned, and the DUT trains forever
+    // against a partner in UP. The partner shows its aligned bit only in the last word of a block
+    // and goes up on it. SKIP flits ahead of that block move it, and with it the pulse, over each
+    // count of the DUT's block in turn, and the pulse starts 0 or 4 cycles after the partner's link up.
+    task enable_pulse_after_partner_up();
+      for (int round = 0; round < 32; round++) begin
+        int skips = round % 16;
+        int delay = 4 * (round / 16);
+        int downs_before = partner_link_downs;
+        int unaligned_before = partner_unaligned_block_downs;
+        int flagged_before;
+        int span;
+        wait_idle(3000, "traffic before a link_enable pulse");
+        note($sformatf("link_enable pulse %0d cycles after the partner went up, %0d SKIP flits ahead of its last block",
+                       delay, skips));
+
+        // Restart the link with the partner's aligned bit hidden
+        partner_hide_aligned = 1;
+        reg_write(REG_CTRL, 0);
+        `WAIT_UNTIL(partner_link_downs > downs_before, 1000, "partner link down after link_enable was cleared")
+        reg_write(REG_CTRL, 1);
+        flagged_before = tx_train_flagged;
+        `WAIT_UNTIL(tx_train_flagged >= flagged_before + 16, 2000, "a block of TRAIN words with the aligned bit from the DUT")
+
+        // Let the partner go up on the DUT's aligned words, then pulse link_enable
+        partner_training_skips = skips;
+        partner_show_aligned_count = 0;
+        `WAIT_UNTIL(partner_up, 200, "the partner going up on the DUT's aligned TRAIN words")
+        cycles(delay);
+        enable_pulse(span);
+        if (span > longest_pulse)
+          longest_pulse = span;
+
+        wait_link_up(3000, $sformatf("after a link_enable pulse (%0d SKIP flits, delay %0d)", skips, delay));
+        if (partner_unaligned_block_downs > unaligned_before) begin
+          race_rounds = race_rounds + 1;
+          note($sformatf("pulse of %0d cycles, the partner went down on a TRAIN block of the DUT with the aligned bit clear throughout",
+                         span));
+        end else
+          note($sformatf("pulse of %0d cycles, the partner did not go down on a clear TRAIN block of the DUT", span));
+        traffic_after_restart(200 + round, "traffic after a link_enable pulse");
+      end
+      note($sformatf("%0d of 32 pulses left the partner in UP with no flit of the session, pulses of up to %0d cycles",
+                     race_rounds, longest_pulse));
+      check(race_rounds > 0, "no link_enable pulse left the partner in UP with no flit of the session");
     endtask
 
     // Reset the lane domain between a restripe request and its marker. The receiver realigns
