@@ -1,9 +1,10 @@
 Protocol models
 ===============
 
-The retry protocol of the link and the pipeline that carries it are checked
-with two Murphi models, and the flit format is held in a Python reference
-model that also writes the test vectors. The models follow the specification,
+The retry protocol of the link, the pipeline that carries it, and link
+training after a restart are checked with three Murphi models, and the flit
+format is held in a Python reference model that also writes the test
+vectors. The models follow the specification,
 sections Link protocol and Lanes and pattern flits. Each model is cut to a
 size at which requests still collide: 3-bit sequence numbers, windows of two
 or four entries, a few flits in each direction and at most two faults.
@@ -12,8 +13,9 @@ You run them with:
 
 .. code-block:: sh
 
-   make model                          # both Murphi models, about 7.5 minutes
+   make model                          # every Murphi model, about 11.5 minutes
    model/run.sh link                   # the link message model alone
+   model/run.sh train                  # the training and restart model alone
    model/run.sh window                 # the pipeline model alone
    python3 model/elvan_ref.py --check  # flit model self-test and vector check
    python3 model/elvan_ref.py --write  # rewrite the vectors in tests/cases
@@ -95,7 +97,8 @@ The model leaves out IDLE and SKIP flits (an idle slot on a failed lane is one
 event that fails its CRC), bursts, WSTRB flits, the two IDLE flits after the
 marker, the recovery timeout, replay parity errors, ``CTRL.link_enable``,
 per-lane error attribution (a lane reaching its threshold is one event), and
-retraining after the link goes down, which ends a run. The replay timer expires
+retraining after the link goes down, which ends a run (the training and restart
+model covers it). The replay timer expires
 only when no flit or owed CTRL flit could still move the ACK pointer and both
 lane maps work, because a real timeout is longer than a round trip and than
 the four failures that start recovery. The refresh CTRL flit after 256 cycles
@@ -160,6 +163,256 @@ where the specification allows two cycles and turns a third range into a full
 replay. The lanes are one register and the return path three, so the model
 covers the order of events but not the latency budget.
 
+Training and restart model
+--------------------------
+
+``model/link_training.m`` starts both nodes in TRAINING after reset and lets
+one of them restart once, at any step: a core reset, after which the node's
+state and receiver are reset and it sends zero words for a while, or a
+``CTRL.link_enable`` pulse, after which the node goes DOWN, cleans up and
+trains again with its receiver still aligned. Each direction is an in-order
+channel of words, and a receiver takes the head at any step, so the latency
+varies from zero up to the channel length. A word is a TRAIN word (count,
+aligned bit, link-up bit), a sequenced flit, an IDLE flit (which stands for
+every good unsequenced flit), a zero word (a CRC failure) or a RECOVER flit.
+The node follows the link controller: alignment on the top count, the clear
+blocks, the partner's aligned bit from its latest TRAIN word, UP after the
+last word of a block, restart detection over a whole block, session data,
+the stale clear in TRAINING and the window freshness. Recovery is there only
+as far as a restart needs it: zero words start it, RECOVER flits are answered
+with a one-block TRAIN run, and the run ends it.
+
+After reset and after each entry into DOWN a node sends ``CLEAR_BLOCKS``
+whole TRAIN blocks with its aligned bit clear. They are counted from its
+first word with the top count, blocks sent in DOWN count, and the node
+neither sends the aligned bit nor goes UP before they are all sent. The link
+controller sends three. The model also runs two, and one and none for the
+rules that the three clear blocks replaced.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Size in the model
+   * - TRAIN block
+     - 4 words, counts 3 to 0
+   * - Clear blocks
+     - 3 as in the link controller, or 2, 1 or 0
+   * - Channel
+     - 1 to 3 words in each direction
+   * - Rate
+     - the word counts of the two nodes differ by at most 1 to 4 words, or
+       by any number
+   * - Traffic
+     - 1 sequenced flit in each session of each node, window of 2 entries
+       (1 in the liveness runs)
+   * - Recovery
+     - 2 consecutive CRC failures, a TRAIN run of one block
+   * - Restarts
+     - 1 in a run
+
+Every flit carries two marks that only the model sees. A flit is stale when
+its sender's session had ended, the receiver had already taken a word sent
+after that end, and the receiver then entered UP. A flit is early when its
+sender's UP session began before the sender had taken a word that the
+receiver sent after the end of the receiver's previous session. Such a
+session was paired with the receiver's old one, even if the sender has since
+taken some restart words but not yet a whole block of them. Releasing a
+stale or early flit is an error. The liveness property asks that from every
+state both nodes can reach UP with no TRAIN or zero word left in either
+channel.
+
+Round trip
+~~~~~~~~~~
+
+The clear blocks keep stale and early flits out only while the round trip is
+shorter than the clear blocks. The round trip is the number of words that a
+node sends after one of its words until it checks the first word that the
+partner sent after checking that word. A partner that went UP on the node's
+words from before a restart goes DOWN on the last word of the first clear
+block. Its first DOWN word must be checked before the node sends the last
+word of the block that follows the clear ones, because otherwise the node
+can go UP there on an older aligned bit of the partner. With N clear blocks of
+B words the round trip must therefore stay below N x B words.
+
+In the model a channel of C words and a rate slack of R words give a round
+trip of at most 2(C + R) - 1 words. With blocks of 4 words the early check
+passes for C + R up to 2N and fails above it, for every N from 1 to 3 that
+was run. The block sends blocks of 16 words and holds its aligned bit clear
+for three of them, so its round trip must stay under 48 core cycles. The
+testbench times the block's turnaround, from the last word of a whole clear
+block at its receive pins to its first DOWN word at its transmit pins, at 9 to
+11 cycles (run ``resets``, figure ``restart_turnaround_cycles``) and fails at
+24. A round trip between two such blocks is the partner's turnaround and the
+node's own transmit and receive paths, which together make one more
+turnaround, so it stays under 48 cycles.
+The liveness holds with any round trip.
+
+The model leaves out sequence numbers that wrap, ACKs, NAKs, replays and the
+replay timer, credits, SKIP flits, lane faults and restripes, complemented
+TRAIN blocks, the holdoffs after a run, and the recovery timeout (a constant
+turns it on). Without the timers the rules alone must bring the link up,
+which is what an idle link needs. The aligning word is not checked, as in
+the lane destriper, and the stale clear acts on the TRAIN word that triggers
+it, where the controller clears one cycle later. The delivery checks are
+run for each number of clear blocks just below and just above its limit,
+not at longer round trips.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 10 12 8 10
+
+   * - Run
+     - Configuration
+     - Round trip
+     - States
+     - Time
+     - Result
+   * - ``train_three_blocks``
+     - 3 clear blocks, channel 3, rate slack 3, every check
+     - 11 of 12
+     - 2,179,392
+     - 41 s
+     - pass
+   * - ``train_three_blocks_live``
+     - 3 clear blocks, channel 3, no rate bound, liveness only
+     - any
+     - 862,035
+     - 14 s
+     - pass
+   * - ``train_two_blocks``
+     - 2 clear blocks, channel 2, rate slack 2, every check
+     - 7 of 8
+     - 500,409
+     - 7 s
+     - pass
+   * - ``train_three_blocks_slow``
+     - 3 clear blocks, channel 3, rate slack 4
+     - 13 of 12
+     - 2,723,689
+     - 24 s
+     - fails
+   * - ``train_two_blocks_slow``
+     - 2 clear blocks, channel 2, rate slack 3
+     - 9 of 8
+     - 691,825
+     - 5 s
+     - fails
+   * - ``train_no_stale_clear``
+     - 3 clear blocks, no stale clear, channel 3, rate slack 3, stale flits
+       only
+     - 11 of 12
+     - 2,188,808
+     - 20 s
+     - fails
+   * - ``train_restart_needs_data``
+     - 3 clear blocks, restart in UP only with data, channel 2, rate slack 2,
+       liveness only
+     - 7 of 12
+     - 659,581
+     - 20 s
+     - fails
+   * - ``train_no_fresh_window``
+     - 3 clear blocks, no window freshness, channel 3, rate slack 3, every
+       check
+     - 11 of 12
+     - 2,419,198
+     - 43 s
+     - pass
+   * - ``train_sessions``
+     - no clear block, channel 2, rate slack 2, stale flits only
+     - 7 of 0
+     - 831,550
+     - 2 s
+     - pass
+   * - ``train_short_down``
+     - no clear block, channel 2, rate slack 2, liveness only
+     - 7 of 0
+     - 727,552
+     - 16 s
+     - fails
+   * - ``train_stale_evidence``
+     - no clear block, channel 2, rate slack 2
+     - 7 of 0
+     - 153,374
+     - 1 s
+     - fails
+   * - ``train_one_block``
+     - 1 clear block, channel 1, rate slack 1, every check
+     - 3 of 4
+     - 48,821
+     - 1 s
+     - pass
+   * - ``train_one_block_live``
+     - 1 clear block, channel 3, no rate bound, liveness only
+     - any
+     - 643,171
+     - 10 s
+     - pass
+   * - ``train_one_block_slow``
+     - 1 clear block, channel 2, rate slack 2
+     - 7 of 4
+     - 404,731
+     - 4 s
+     - fails
+
+The round trip column gives the longest round trip of the run against N x B,
+in words. ``model/run.sh train`` checks all fourteen in 4 minutes on four
+threads, 32 s of it compiling. A run that fails does so on one thread.
+
+With three clear blocks and a round trip of 13 words
+(``train_three_blocks_slow``) the early check fails as follows. Node 0 goes
+UP and is reset. Node 1 goes UP on the aligned bit that node 0 sent before
+the reset, and node 0, realigned, takes the last TRAIN word of node 1 from
+before node 1 went UP, which has the aligned bit set. Node 1 takes the first
+clear words of node 0 and sends a flit, still in its old session. It sees
+the whole first clear block and goes DOWN. Node 0 sends two more clear
+blocks and one with the aligned bit and goes UP on that old aligned bit,
+because the DOWN words of node 1 have not arrived. It then takes the flit of
+node 1, which was sent ahead of those DOWN words, and releases it in its new
+session. With a round trip of 11 words the DOWN words arrive in time, node 0
+stays in TRAINING, and the flit is dropped there. ``train_two_blocks_slow``
+and ``train_one_block_slow`` fail the same way.
+
+The runs ``train_no_stale_clear`` and ``train_restart_needs_data`` take the
+stale clear and the restart without session data out again and still fail
+with three clear blocks. The window freshness is no longer needed. With
+three clear blocks and a round trip below them, ``train_no_fresh_window``
+passes every check, because a partner's DOWN words always reach the node
+before it goes UP and the stale clear empties whatever the partner's old
+flits put into the window in TRAINING. The link controller keeps the
+freshness all the same.
+
+The rules without clear blocks fail in two ways, and the three clear blocks
+were added for them.
+
+* ``train_short_down``: node 1 goes UP and sends a flit, which node 0 takes
+  in TRAINING. Node 1 is reset. Node 0, which still holds the aligned bit
+  from the last block of node 1, goes UP, sees zero words and enters
+  recovery, so it sends only RECOVER flits. Node 1 aligns on the TRAIN words
+  of node 0, goes UP on its aligned bit, and takes no flit of the session.
+  Node 0 sees the whole block of node 1, holds flits of the session, and goes
+  DOWN. Its cleanup ends within a block, so its next block starts with the
+  aligned bit clear and ends with it set. Node 1 holds no flit of the session
+  and sees no block with the bit clear throughout, so it stays UP, and node 0
+  waits in TRAINING for an aligned bit that node 1 no longer sends. A
+  ``CTRL.link_enable`` pulse shorter than a block does the same. It needs no
+  long latency, so it is a fault of the rules. The replay timer ends it only
+  when node 1 has flits waiting for an ACK.
+* ``train_stale_evidence``: both nodes go UP and node 0 sends a flit. Node 1
+  gets a ``CTRL.link_enable`` pulse, leaves DOWN within a block, and takes the
+  last TRAIN word of node 0, sent before node 0 went UP, as the aligned bit of
+  its partner. It goes UP at the end of its block and releases the flit of
+  node 0 in its new session. Node 0 never sees the restart, for the same
+  reason as above. It does no harm when the old session exchanged nothing, as
+  here, but the same order of events carries a response of the old session
+  into the new one.
+
+One clear block removes both, but only for a round trip below one block,
+which ``train_one_block`` reaches with channels of a single word. In the
+block that would be a round trip under 16 cycles, against 25 to 43.
+
 Results
 -------
 
@@ -198,9 +451,11 @@ Results
      - 24 s
      - pass
 
-The times are those of one run on four threads. Compiling all thirteen
+The times are those of one run on four threads. Compiling these thirteen
 verifiers takes another 90 to 120 s, and every counterexample run below ends
-within 5 s, so ``make model`` takes about 7.5 minutes. Of these, the checks of
+within 5 s, so they take about 7.5 minutes. The fourteen runs of the training
+and restart model add about 4 minutes, compiling included, which brings
+``make model`` to about 11.5 minutes. Of these, the checks of
 the link message model take 3 minutes and its seven verifiers about 1.5 minutes
 to compile, and the checks of the pipeline model 2.5 minutes with half a minute
 to compile. The progress check (liveness) takes about two thirds of each

@@ -28,6 +28,28 @@ runs=(
     "link_request_dropped link_messages.m recovery_ended_on_a_lane_map_that_the_partner_does_not_use FLITS=1 RESPONSES=0 START=7 CRC_FAILS=2 LANE_FAULTS=true KEEP_REQUEST=false"
     "link_no_timestamps link_messages.m ACK_pointer_moved_backwards TIMESTAMP_RULE=false"
 
+    # Training and restart with three clear TRAIN blocks after every restart, as
+    # the link controller has it, and with two. The round trip is below the clear
+    # blocks in the passing runs and above them in the failing ones.
+    "train_three_blocks link_training.m pass CLEAR_BLOCKS=3 CHANNEL=3 RATE_SLACK=3"
+    "train_three_blocks_live link_training.m pass CLEAR_BLOCKS=3 WINDOW=1 RATE_SLACK=0 CHECK_DELIVERY=false CHECK_EARLY=false"
+    "train_two_blocks link_training.m pass CLEAR_BLOCKS=2 CHANNEL=2 RATE_SLACK=2"
+    "train_three_blocks_slow link_training.m flit_sent_in_a_session_that_began_before_its_sender_saw_the_end CLEAR_BLOCKS=3 CHANNEL=3 RATE_SLACK=4"
+    "train_two_blocks_slow link_training.m flit_sent_in_a_session_that_began_before_its_sender_saw_the_end CLEAR_BLOCKS=2 CHANNEL=2 RATE_SLACK=3"
+    # Each mended rule taken out again, with three clear blocks. The window
+    # freshness is no longer needed, so that run passes.
+    "train_no_stale_clear link_training.m flit_of_a_session_that_ended CLEAR_BLOCKS=3 CHANNEL=3 RATE_SLACK=3 CHECK_EARLY=false CHECK_LIVENESS=false STALE_CLEAR=false"
+    "train_restart_needs_data link_training.m both_ends_come_up CLEAR_BLOCKS=3 CHANNEL=2 RATE_SLACK=2 WINDOW=1 CHECK_DELIVERY=false CHECK_EARLY=false RESTART_WITHOUT_DATA=false"
+    "train_no_fresh_window link_training.m pass CLEAR_BLOCKS=3 CHANNEL=3 RATE_SLACK=3 FRESH_WINDOW=false"
+    # Superseded: the rules before the clear blocks
+    "train_sessions link_training.m pass CLEAR_BLOCKS=0 CHANNEL=2 RATE_SLACK=2 CHECK_EARLY=false CHECK_LIVENESS=false"
+    "train_short_down link_training.m both_ends_come_up CLEAR_BLOCKS=0 CHANNEL=2 RATE_SLACK=2 WINDOW=1 CHECK_DELIVERY=false CHECK_EARLY=false"
+    "train_stale_evidence link_training.m flit_sent_in_a_session_that_began_before_its_sender_saw_the_end CLEAR_BLOCKS=0 CHANNEL=2 RATE_SLACK=2"
+    # Superseded: one clear block
+    "train_one_block link_training.m pass CLEAR_BLOCKS=1 CHANNEL=1 RATE_SLACK=1"
+    "train_one_block_live link_training.m pass CLEAR_BLOCKS=1 WINDOW=1 RATE_SLACK=0 CHECK_DELIVERY=false CHECK_EARLY=false"
+    "train_one_block_slow link_training.m flit_sent_in_a_session_that_began_before_its_sender_saw_the_end CLEAR_BLOCKS=1 CHANNEL=2 RATE_SLACK=2"
+
     # Window and replay pipeline, cycle by cycle
     "window_wide window_pipeline.m pass"
     "window_faults window_pipeline.m pass WINDOW=2 FLITS=4 FAULTS=2 CHECK_PROGRESS=true"
@@ -103,8 +125,8 @@ selected=()
 for run in "${runs[@]}"; do
     case $only in
         all) selected+=("$run") ;;
-        link|window) [[ $run == ${only}_* ]] && selected+=("$run") ;;
-        *) echo "usage: model/run.sh [all|link|window]"; exit 1 ;;
+        link|window|train) [[ $run == ${only}_* ]] && selected+=("$run") ;;
+        *) echo "usage: model/run.sh [all|link|train|window]"; exit 1 ;;
     esac
 done
 
