@@ -231,6 +231,12 @@ package d2d_partner_pkg;
     bit        meas_burst_broken;
     longint    meas_slot;
     longint    meas_aw_slot;
+    bit        spec_locked;
+    longint    spec_lock_slot;
+    bit        spec_lock_aw;
+    bit        skip_after_lock;
+    bit        skip_ctrl_passed;
+    longint    skip_lock_end_slot;
 
     // Lane slots against core edges, for the lane clock's gain over the core clock
     longint    lane_slots;
@@ -527,6 +533,8 @@ package d2d_partner_pkg;
       meta.first = 1;
       meta.type_code = type_code;
       meta.seq = tx_next;
+      if (!dut_tx_up)
+        partner_flits_ahead++;
       if (send_twice_type == int'(type_code)) begin
         send_twice_type = -1;
         twice_due = 1;
@@ -1707,6 +1715,9 @@ package d2d_partner_pkg;
       meas_in_burst = 0;
       meas_burst_broken = 0;
       meas_aw_slot = -1;
+      spec_locked = 0;
+      spec_lock_aw = 0;
+      skip_after_lock = 0;
       dut_seq_next = 0;
       nak_pin_time.delete();
       nak_pin_first.delete();
@@ -1743,9 +1754,16 @@ package d2d_partner_pkg;
 
       meas_first = 0;
       meas_slot++;
+
+      // End the burst lock after 16 locked cycles
+      if (spec_locked && meas_slot - spec_lock_slot > 16)
+        spec_locked = 0;
+
       if (find_pattern(lanes, meas_spare, word)) begin
         bit [19:0] plain = plain_word(word);
         int        wire_lane = tx_stuck_wire >= 0 ? tx_stuck_wire / 20 : -1;
+        // A SKIP flit settles the one owed after a lock, and another pattern stream may hold it back
+        skip_after_lock = 0;
         for (int p = 0; p < 9; p++)
           if (p != tx_stuck_lane && p != tx_stuck_lane2 && p != wire_lane && lanes[20*p +: 20] != word)
             bench_error($sformatf("DUT pattern flit %h carries %h on lane %0d", word, lanes[20*p +: 20], p));
@@ -1801,6 +1819,8 @@ package d2d_partner_pkg;
           meas_trust = 0;
         end
         meas_aw_slot = -1;
+        spec_locked = 0;
+        skip_after_lock = 0;
         return;
       end
       // The spare lane carries a TRAIN word with count 0 and the sender's current flags
@@ -1850,6 +1870,7 @@ package d2d_partner_pkg;
       // NAK send time, from the flit that showed the gap at the receive pins
       if (type_code == TYPE_CTRL && payload[91]) begin
         bit [11:0] nak_first = payload[90:79];
+        tx_nak_flits++;
         while (gap_shown_seq.size() > 0 && 12'(gap_shown_seq[0] - nak_first) <= 12'(payload[78:71])) begin
           int cycles = int'($ceil((pin_time - gap_shown_time[0]) / core_period_ns - 1.0e-6));
           nak_send_count++;
@@ -1891,6 +1912,40 @@ package d2d_partner_pkg;
         end
       end
       meas_first = first;
+
+      // A SKIP flit that waited for a burst lock goes out in the slot after W_LAST. Only replays,
+      // or one forced CTRL flit of the same priority, may come first.
+      if (skip_after_lock && !(is_sequenced(type_code) && !first)) begin
+        if (type_code == TYPE_CTRL && !skip_ctrl_passed)
+          skip_ctrl_passed = 1;
+        else begin
+          bench_error($sformatf("DUT sent a flit of type %0d %0d slots after the W_LAST flit that ended its burst lock, with a SKIP flit due",
+                                type_code, meas_slot - skip_lock_end_slot));
+          skip_after_lock = 0;
+        end
+      end
+
+      // Burst lock as the arbitration rules give it: from the first W beat to W_LAST or 16 locked cycles
+      if (first && meas_trust) begin
+        if (type_code == TYPE_W && !spec_locked) begin
+          spec_locked = 1;
+          spec_lock_slot = meas_slot;
+          spec_lock_aw = 0;
+        end else if (type_code == TYPE_AW && spec_locked)
+          spec_lock_aw = 1;
+        else if (type_code == TYPE_W_LAST && spec_locked) begin
+          spec_locked = 0;
+          // An AW flit sent during the lock arms it on from here, and the SKIP waits for that arming.
+          // The slot count starts with the session's first flit, so it never runs ahead of the DUT's.
+          if (!spec_lock_aw && meas_since_skip >= 256) begin
+            skip_after_lock = 1;
+            skip_ctrl_passed = 0;
+            skip_lock_end_slot = meas_slot;
+            tx_skip_after_lock++;
+          end
+        end
+      end
+
       if (first) begin
         case (type_code)
           TYPE_AW: begin

@@ -354,6 +354,9 @@ package d2d_tb_pkg;
   int  tx_lookalike_seq = -1;
   bit [19:0] tx_lookalike_word = '0;
   int  tx_burst_breaks = 0;
+  int  tx_nak_flits = 0;
+  int  tx_skip_after_lock = 0;
+  int  partner_flits_ahead = 0;
   int  dut_seq_next = 0;
 
   // Report an error once per occurrence and ask the top to stop

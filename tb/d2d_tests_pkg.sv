@@ -18,10 +18,11 @@ package d2d_tests_pkg;
 
   class bench_tests;
     virtual bench_if vif;
-    // Tallies of the link_enable pulse case. They are members with initial values, because Verilator
+    // Tallies of the training cases. They are members with initial values, because Verilator
     // gave zero after the loop for the same counters set at the head of the task.
     int race_rounds = 0;
     int longest_pulse = 0;
+    int early_partner_flits = 0;
 
     function new(virtual bench_if bench);
       vif = bench;
@@ -1555,6 +1556,7 @@ package d2d_tests_pkg;
       reset_after_aligned_words(1);
       stale_session_flits();
       enable_pulse_after_partner_up();
+      partner_up_first_writes();
       print_nak_figure();
       print_restart_figure();
     endtask
@@ -1766,6 +1768,61 @@ package d2d_tests_pkg;
       note($sformatf("%0d of 32 pulses left the partner in UP with no flit of the session, pulses of up to %0d cycles",
                      race_rounds, longest_pulse));
       check(race_rounds > 0, "no link_enable pulse left the partner in UP with no flit of the session");
+    endtask
+
+    // The partner goes up on the DUT's aligned TRAIN words while the DUT is still in training, with
+    // writes queued, so that its first flits reach the DUT before the DUT's link up. The partner's
+    // last TRAIN block began after the DUT sent its aligned bit, so the DUT's window is open and
+    // takes those flits. The DUT must then send no NAK and the partner must replay nothing. SKIP
+    // flits ahead of the partner's last block move its link up over each count of the DUT's block.
+    task partner_up_first_writes();
+      for (int round = 0; round < 16; round++) begin
+        bit [47:0] base = 48'h001C_0000_0000 + 48'(round) * 48'h1000;
+        int downs_before;
+        int flagged_before;
+        int naks_before;
+        int nak_replays_before;
+        int timer_replays_before;
+        int ahead;
+        wait_idle(3000, "traffic before the partner goes up first");
+        note($sformatf("partner up ahead of the DUT with writes queued, %0d SKIP flits ahead of its last block", round));
+
+        // Restart the link with the partner's aligned bit hidden
+        downs_before = partner_link_downs;
+        partner_hide_aligned = 1;
+        reg_write(REG_CTRL, 0);
+        `WAIT_UNTIL(partner_link_downs > downs_before, 1000, "partner link down after link_enable was cleared")
+        reg_write(REG_CTRL, 1);
+        flagged_before = tx_train_flagged;
+        `WAIT_UNTIL(tx_train_flagged >= flagged_before + 16, 2000, "a block of TRAIN words with the aligned bit from the DUT")
+
+        // Queue the partner's writes, then let it show its aligned bit in the last word of a block and go up
+        for (int i = 0; i < 4; i++)
+          remote_write(8'(56 + i), base + 48'(i) * 48'h100, 4, 3'd4, 0);
+        remote_read(8'(60), base + 48'h800, 2, 3'd4);
+        naks_before = tx_nak_flits;
+        nak_replays_before = partner_nak_replays;
+        timer_replays_before = partner_timer_replays;
+        ahead = partner_flits_ahead;
+        partner_training_skips = round;
+        `WAIT_UNTIL(partner_training_skips == 0, 100, "SKIP flits of the partner ahead of a TRAIN block")
+        partner_show_aligned_count = 0;
+        `WAIT_UNTIL(partner_up, 200, "the partner going up on the DUT's aligned TRAIN words")
+        wait_link_up(3000, "after the partner went up first");
+        wait_idle(3000, "writes of the partner sent ahead of the DUT's link up");
+        ahead = partner_flits_ahead - ahead;
+        early_partner_flits = early_partner_flits + ahead;
+        note($sformatf("%0d flits of the partner went out before the DUT's first flit", ahead));
+
+        check(tx_nak_flits == naks_before,
+              $sformatf("the DUT sent %0d CTRL flits with a NAK after the partner went up first", tx_nak_flits - naks_before));
+        check(partner_nak_replays == nak_replays_before && partner_timer_replays == timer_replays_before,
+              $sformatf("the partner replayed %0d NAK ranges and %0d times on its timer after it went up first",
+                        partner_nak_replays - nak_replays_before, partner_timer_replays - timer_replays_before));
+        for (int i = 0; i < 4; i++)
+          check_lines(0, base + 48'(i) * 48'h100, 4, "writes of the partner sent ahead of the DUT's link up");
+      end
+      check(early_partner_flits > 0, "no flit of the partner went out before the DUT's link up");
     endtask
 
     // Reset the lane domain between a restripe request and its marker. The receiver realigns
@@ -2319,6 +2376,7 @@ package d2d_tests_pkg;
       counters_expect(0, 0, 0, 0, 0, "after slow credits");
       check_memories();
       skips_with_short_aw_credits();
+      skips_after_short_bursts();
     endtask
 
     // One-beat writes, each followed by a 16-beat write with partial strobes, with the partner's
@@ -2345,6 +2403,24 @@ package d2d_tests_pkg;
       note($sformatf("%0d AW flits and %0d SKIP flits in %0d cycles, at most %0d slots between SKIP flits",
                      tx_aw_flits - aw_before, tx_skip_flits - skips_before, cycle_count - start, tx_skip_gap_max));
       check(tx_skip_gap_max < 512, $sformatf("%0d slots without a SKIP flit", tx_skip_gap_max));
+      check_memories();
+    endtask
+
+    // Back-to-back writes of two to four beats, so that SKIP flits fall due inside their burst locks.
+    // With no AW flit sent during a lock, the lock ends with W_LAST and the SKIP must leave in the
+    // next slot, which the decoder at the DUT's pins checks each time.
+    task skips_after_short_bursts();
+      int checked_before = tx_skip_after_lock;
+      int skips_before = tx_skip_flits;
+      int start = cycle_count;
+      note("back-to-back writes of two to four beats, SKIP flits due inside their burst locks");
+      for (int i = 0; i < 640; i++)
+        local_write(8'(i % 8), 48'h0032_0000_0000 + 48'(i) * 48'h100, 2 + i % 3, 3'd4, 0);
+      wait_idle(20000, "short write bursts");
+      note($sformatf("%0d SKIP flits in %0d cycles, %0d of them due at the end of a burst lock",
+                     tx_skip_flits - skips_before, cycle_count - start, tx_skip_after_lock - checked_before));
+      check(tx_skip_after_lock - checked_before >= 3,
+            $sformatf("only %0d SKIP flits fell due inside a burst lock", tx_skip_after_lock - checked_before));
       check_memories();
     endtask
 
