@@ -37,6 +37,19 @@ passes), core clock skew (103.1 ps against 80 ps, an own check) and 5,557
 trunk runs below M6 (the rules report, an own check). Hand-off went on from
 this routed database.
 
+**The RTL has changed since that run.** Commits `decf341` to `eae01db` mend
+link training after a restart of either end (evidence for link up from the
+partner's latest word, three TRAIN blocks with the aligned bit clear after
+reset and each entry into DOWN, a restart seen in UP before any flit of the
+session, the session's flits taken in training emptied when the partner
+leaves it), a false train error when the lane search starts inside a block,
+the count of two unattributed errors in one cycle, and a SKIP flit between a
+re-arming AW flit and its first W beat. Run `full_pass_6` takes that RTL from
+an empty build folder through the ECO stage to sign-off; until its figures
+land here, the layout, timing and power figures below are those of
+`full_pass_5_eco` and its RTL `5e7d93f`. The bench, coverage and mutant
+figures are of commit `3776219`.
+
 ## Targets and results
 
 Figures come from run `full_pass_5_eco` (RTL `5e7d93f`, flow `b38e18b` to
@@ -60,8 +73,9 @@ unless marked.
 | Two-way rate | reported | 1.709 beats per cycle | bench run `workload` |
 | W credit loop | 43 cycles, below 48 credits | 42 cycles | bench run `workload` |
 | NAK recovery | 16 cycles | 9 | bench run `crc_errors` |
-| Coverage | 90% of lines and branches | 100% of lines (1,404) and branches (651) with the thirteenth run, one exclusion; 99.9% of lines and 99.8% of branches by the twelve runs of the design's own bench alone | `signoff` coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (default draw) | `signoff` mutants |
+| Restart turnaround | under 24 cycles, so that a round trip stays under the 48 cycles of three clear blocks | 9 to 11 cycles (50 restarts) | bench run `resets` (commit `3776219`) |
+| Coverage | 90% of lines and branches | 99.86% of lines (1,438 of 1,440) and 99.85% of branches (666 of 667) with the thirteenth run, one exclusion; 99.7% of both by the twelve runs of the design's own bench alone. Not covered: the saturation of a 32-bit counter at 0xFFFF_FFFF | `signoff` coverage (commit `3776219`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (default draw); 27 of 30, 20 of 20 (`--seed 2`) | `signoff` mutants (commit `3776219`) |
 | Static IR drop | 3% of 0.7 V per rail; goal 19 mV | VDD 16.0 mV (2.29%), VSS 19.7 mV (2.82%); goal open | `signoff` ir, goals |
 | Power | reported | 90.6 mW on the bench workload at TT, 60.7 mW of it in the macros | `signoff` power |
 | Detailed routing | no violation | 0 violations, 0 shorts (the ECO stage's reroute too) | `signoff` routing |
@@ -123,12 +137,23 @@ missed setup at SS by 9.6 ps into that slice, whose registers are clocked
 fan-out class, not a logic one, and the RTL is unchanged. The ECO stage
 closed it (`full_pass_5_eco`, +6.6 ps).
 
+The freeze was reopened for a new full pass (`full_pass_6`) by four failing
+cases of the bench against the RTL of `2517727`: a restart of either end
+during training could hang the pair or let a dead session's flits in, a
+skew inside the tolerance could report a train error, two unattributed
+errors in one cycle counted as one, and a due SKIP could fall between a
+re-arming AW flit and its first W beat. The training message model then
+found a deadlock left by the first mend, which the three clear TRAIN blocks
+of `eae01db` remove. The commit messages of `decf341` to `eae01db` give each
+cause and mend.
+
 ## What is closed and what is open
 
 Closed:
 - Specification, interface description, design review table and the
   integration guide (`doc/`).
-- Two Murphi models of the link protocol and its pipeline (`make model`,
+- Three Murphi models of the link protocol, its training and restart, and its
+  pipeline (`make model`,
   outside CI), and the flit reference model.
 - Full-size RTL of every unit, with the W register slice.
 - The testbench (twelve runs and one extra run), with the partner model's PB
@@ -257,6 +282,20 @@ Rows that have not had three are marked "no".
   times.
 - CI runs the flow through detailed placement, which is most of its time;
   the bench checks now run beside it.
+- The three clear TRAIN blocks keep flits of an earlier session out only
+  while the round trip between the two ends stays under 48 cycles (the
+  training model shows the failure above that). The bench holds the block's
+  restart turnaround under 24 cycles and measures 9 to 11; a partner die with
+  a much slower turnaround would break the bound.
+- The training model finds the window rule for state TRAINING (a fresh
+  partner block) unnecessary once the clear blocks are in. The RTL keeps it,
+  and a bench case shows that it saves the replays of a far node that goes up
+  first.
+- A lane search judges skew modulo the 16-word TRAIN block, so a skew of
+  16 - k words reads as k words. In the back-to-back smoke bench at a depth
+  of 12, skews of 10 to 12 words come up as 6 to 4 words without a train
+  error, with the RTL of `2517727` as with this one; 9 words give a train
+  error in both.
 - The mutant figures above are for the default draw. A second draw
   (`--seed 2`) caught 21 of 30 and 16 of 20. The runs then gained a split
   TRAIN block, a link drop with write data held at `m_axi`, twelve writes
@@ -266,18 +305,21 @@ Rows that have not had three are marked "no".
   silent and the spare six words late with one wire stuck (exactly seven
   lanes in TRAIN words, so a full FIFO must be a train error), and releases
   the lane domain with lane 2 early by 14 words, which the TRAIN count
-  aliases to two words late. The draw now catches 26 of 30 and 20 of 20,
-  above the bar of 85%. None of the four survivors changes what a port shows
-  in a run, as the table gives. The second of the new cases releases the lane
+  aliases to two words late. The draw then caught 26 of 30 and 20 of 20,
+  above the bar of 85%. The second of those cases releases the lane
   reset on a counted lane clock edge with one word of margin, so a change of
-  the reset synchroniser's latency makes it fail on a correct design.
+  the reset synchroniser's latency makes it fail on a correct design. The
+  RTL of `eae01db` changes both draws. Two survivors of the new draws got
+  checks (the burst lock and SKIP order at the transmit pins, and writes
+  from a far node that goes up first), and the draws now catch 30 of 30 and
+  20 of 20 (default) and 27 of 30 and 20 of 20 (`--seed 2`). None of the
+  three survivors of the second draw changes what a port shows in a run.
 
-| Survivor | Why no run catches it |
+| Survivor (`--seed 2`) | Why no run catches it |
 |---|---|
 | `input_buffer` count of the AW buffer, `!pop` stuck at 1 | A push and a pop meet only while the port answers with SLVERR. The extra count lasts one cycle, its entry is popped unread, and `awready` keeps the same pattern. |
-| Lane 8 bit 0 left out of one term of the checker's group median | The majority word changes only when three lanes are wrong, and such a slot is no pattern flit in either case. |
+| Bit 0 of the link-down counter's increment stuck at 1 in its sum | The counter adds only when the increment is not zero, and the link-down increment is 0 or 1, so the sum is the same whenever it is used. |
 | `parity_error` compared against slot kind 3, which never occurs | The replay parity check is lost, and only a corrupted replay macro word could show it. The bench must not reach inside the design (the mutant and gate-level runs build it from a flat netlist), and the memories start at all zeros or all ones, both of even parity over 34 bits. |
-| LINK_DOWN_COUNT saturating at 0xFFFB_FFFF | The counter would need more than four billion link downs. |
 
 ## Using the repository
 
@@ -300,7 +342,7 @@ for `make model` only.
 | `make handoff` | the hand-off views in `build/handoff/` from the final database: GDS, abstract LEF, netlist, SPEF, the SDC of each mode and two Liberty models (late and early clock-to-output) at the slow, typical and fast corners. The abstract blocks M6 and M7 in stripes that leave every reserved track open, and the target reads them back to check this (`make handoff-bad-case` widens one stripe over a track, and the check must fail) |
 | `make scan-sim` | scan shift simulation through all 16 chains (`SCAN_NETLIST=` a netlist or database) |
 | `make bench` | `signoff run signoff/elvan_d2d.toml --only lock,design,bench` |
-| `make model` | both Murphi models (about 8 minutes) |
+| `make model` | the three Murphi models (about 12 minutes) |
 | `make four-state` | four-state reset check in Icarus |
 | `tests/smoke/run.sh` | two blocks back to back |
 
