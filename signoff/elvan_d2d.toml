@@ -90,4 +90,4 @@ plusargs = ["+test=recovery_timeout"]
 [[coverage.exclude]]
 module = "channel_arbiter"
 text = ["if (skip_count != 9'h1FF) begin"]
-reason = "skip_count restarts at every SKIP flit and never reaches 511: from 447 on a SKIP goes ahead of replays and new flits, and it waits only for a burst lock or its arming, each lapsing after 16 cycles, or for a pattern stream, which is breakable at least every 16 slots"
+reason = "skip_count restarts at every SKIP flit and never reaches 511: from 447 on a SKIP goes ahead of replays and new flits, and it waits only for a burst lock or its arming, each lapsing after 16 cycles because no AW flit is sent while it waits, or for a pattern stream, which is breakable at least every 16 slots"
