@@ -180,8 +180,8 @@ Closed:
   keep their reserved tracks on the kit's grid, and the two-sided Liberty
   models agree with the block at every port and corner.
 - CI (`.ci/run`, which calls `make ci`) passes in a fresh clone of commit
-  `d55238f` with an empty `HOME`, in 16.5 minutes on an otherwise quiet
-  machine (9 passed, 0 failed); later commits change documents only.
+  `9c3d0a5` with an empty `HOME`, in 20.6 minutes beside a detailed routing
+  run on 14 threads (9 passed, 0 failed).
 
 Open (each listed in `signoff/pending`):
 - The IR goal of 19 mV: 19.7 mV on VSS at a reorder window macro. Grids A,
