@@ -49,7 +49,7 @@ PLACE_INPUTS := $(STAMPS)/floorplan flow/config.mk flow/rules.tcl flow/before_gl
 	flow/place_report.tcl flow/after_global_place.tcl flow/before_detail_place.tcl flow/inflate_registers.tcl
 
 .PHONY: all synth outline floorplan global-place place ci-place ci-checks check-floorplan check-floorplan-bad-case \
-	place-report picture cts global-route route eco final model bench clean-flow floorplan-run
+	place-report picture cts global-route route eco eco-vt final model bench clean-flow floorplan-run
 
 all: place
 
@@ -121,7 +121,7 @@ ROUTE_INPUTS := $(STAMPS)/cts flow/before_global_route.tcl flow/macro_pin_edges.
 # The timing ECO on the routed database runs by default; ECO=0 takes the routed database as it is. On
 # full_pass_5 its reroute of 232 changed nets reached 0 violations in its third attempt (89 minutes in all).
 ECO ?= 1
-ROUTED_STAGE := $(if $(filter 1,$(ECO)),eco,route)
+ROUTED_STAGE := $(if $(filter 1,$(ECO)),eco-vt,route)
 FINAL_INPUTS := $(STAMPS)/$(ROUTED_STAGE) flow/before_final_report.tcl flow/back_end.mk
 
 cts: place
@@ -156,6 +156,16 @@ eco: route
 	$(call stage,eco,$(STAMPS)/route flow/eco.tcl flow/rules.tcl flow/back_end.mk,$(BASE_DONT_USE) $(ECO_SETTINGS),\
 		$(ORFS_PLACE) $(ECO_SETTINGS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 		cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc)
+
+# Threshold-voltage swaps on the ECO stage's database for the hold misses that its reroute leaves:
+# an SLVT cell on the path becomes its LVT twin, which has the same footprint and pins, so no wire
+# changes. A swap stands only if setup through the cell keeps 5 ps.
+ECO_VT_SETTINGS := ECO_VT_HOLD_MARGIN=2 ECO_VT_SETUP_MARGIN=5
+
+eco-vt: eco
+	$(call stage,eco-vt,$(STAMPS)/eco flow/eco_vt.tcl,$(BASE_DONT_USE) $(ECO_VT_SETTINGS),\
+		$(ORFS_PLACE) $(ECO_VT_SETTINGS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt && \
+		cp $(RESULTS)/5_5_eco_vt.odb $(RESULTS)/5_route.odb && cp $(RESULTS)/5_5_eco_vt.sdc $(RESULTS)/5_route.sdc)
 
 # Final database, netlist, parasitics and GDS
 final: $(ROUTED_STAGE)
