@@ -14,85 +14,79 @@ signal inputs, and every fourth M6 and M7 track reserved).
 
 ![Routed layout of elvan_d2d](runs/layout.png)
 
-The picture shows the routed layout of run `full_pass_5_eco`: the signal layers M2
+The picture shows the routed layout of run `full_pass_6`: the signal layers M2
 to M7 in grey, the M8 and M9 supply mesh in light blue and red, the reorder
 window's two macro pairs center-west and the replay buffer's two pairs
 center-east in amber, the TSV keep-out hatched in the southeast corner, and
 the pin edges in green (west, north, and the south span west of the keep-out).
 
-**The block is not signed off.** The release run is `full_pass_5_eco`
-(`runs/10_eco_pass.rst`): run `full_pass_5` (`runs/09_fifth_full_pass.rst`)
-took the RTL of commit `5e7d93f` from an empty build folder to a routed
-database with the flow of commit `b38e18b`; on a copy of its build folder,
-`make signoff ECO=1` with the flow of commit `c18137b` kept the stages up to
-routing (their inputs unchanged by content), ran the ECO stage, the final
-stage and the sign-off, and `make signoff-run SIGNOFF_ARGS=--record` ran the
-command again once the pending rows that no longer failed were removed
-(commit `17cc910`). It gave `SIGNOFF OPEN elvan_d2d (not signed off): 27
-passed; open: goals`. Setup, hold, data slew, clock pin slew, routing, DRC,
-LVS and the IR check pass. Three rows stay open, each in `signoff/pending`
-with its figure and cause, and each missed by three or more different
-attempts: the project's IR goal of 19 mV (19.7 mV on VSS; the 3% check
-passes), core clock skew (103.1 ps against 80 ps, an own check) and 5,557
-trunk runs below M6 (the rules report, an own check). Hand-off went on from
-this routed database.
+**The block is not signed off.** The release run is `full_pass_6`
+(`runs/11_sixth_full_pass.rst`): `make signoff` took the RTL of commit
+`eae01db` from an empty build folder through routing and the ECO stage with
+the flow of commit `17cc910`; its sign-off found one hold miss of 0.36 ps at
+FF, so the threshold-voltage stage of commit `f426c0e` was added and
+`make signoff SIGNOFF_ARGS=--record` continued from the kept stages (their
+inputs unchanged by content). It gave `SIGNOFF OPEN elvan_d2d (not signed
+off): 27 passed; open: goals`. Setup, hold, data slew, clock pin slew,
+routing, DRC, LVS and the IR check pass. Three rows stay open, each in
+`signoff/pending` with its figure and cause, and each missed by three or more
+different attempts: the project's IR goal of 19 mV (19.9 mV on VSS; the 3%
+check passes), core clock skew (112.4 ps against 80 ps, an own check) and
+5,843 trunk runs below M6 (the rules report, an own check).
 
-**The RTL has changed since that run.** Commits `decf341` to `eae01db` mend
+The RTL of this run carries the mends of commits `decf341` to `eae01db`:
 link training after a restart of either end (evidence for link up from the
 partner's latest word, three TRAIN blocks with the aligned bit clear after
 reset and each entry into DOWN, a restart seen in UP before any flit of the
 session, the session's flits taken in training emptied when the partner
 leaves it), a false train error when the lane search starts inside a block,
 the count of two unattributed errors in one cycle, and a SKIP flit between a
-re-arming AW flit and its first W beat. Run `full_pass_6` takes that RTL from
-an empty build folder through the ECO stage to sign-off; until its figures
-land here, the layout, timing and power figures below are those of
-`full_pass_5_eco` and its RTL `5e7d93f`. The bench, coverage and mutant
-figures are of commit `3776219`.
+re-arming AW flit and its first W beat.
 
 ## Targets and results
 
-Figures come from run `full_pass_5_eco` (RTL `5e7d93f`, flow `b38e18b` to
-routing, ECO stage of `c18137b`), from its sign-off reports and own checks
-unless marked.
+Figures come from run `full_pass_6` (RTL `eae01db`, flow `17cc910`, the
+threshold-voltage stage of `f426c0e`), from its sign-off reports and own
+checks unless marked.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup at SS, TT and FF, every clock, func and shift | slack >= 0 at 1.1 GHz | +6.6 ps at SS, +121.8 ps at TT, +178.5 ps at FF (-9.6 ps at SS before the ECO stage) | `signoff` slack |
-| Hold at SS, TT and FF | >= 0 | +10.9 ps at SS, +9.2 ps at TT, +4.5 ps at FF (-5.1 ps at FF before the ECO stage) | `signoff` slack |
-| Clock skew, each clock | 80 ps | core 103.1 ps (open), receive 29.9 ps, AXI4-Lite 6.0 ps (slow corner, extracted) | `make clock-skew` |
-| `cfg_clk` to `core_clk` offset | 80 ps | -1.8 ps | `make clock-skew` |
-| Port register skew | a twentieth of the period | 38.7 ps core, 6.1 ps receive, 2.7 ps AXI4-Lite at SS | `signoff` clocks |
-| Clock pin slew at TT | 60 ps | 47.5 ps, 0 of 19,070 pins over | `signoff` clocks |
-| Data slew | 0.32 ns | 0.2871 ns at SS, 0.2924 ns at TT, 0.3079 ns at FF, 0 pins over (9 pins over at FF before the ECO stage) | `signoff` electrical |
-| Instances | about 50,000 | 73,388 standard cells, taps and fill aside (61,468 after synthesis) | `make cell-counts`, `signoff` size |
-| Utilization at the start | 52% | 52.9% after placement, 62.0% routed | `make utilization` |
+| Setup at SS, TT and FF, every clock, func and shift | slack >= 0 at 1.1 GHz | +9.1 ps at SS, +126.2 ps at TT, +187.9 ps at FF | `signoff` slack |
+| Hold at SS, TT and FF | >= 0 | +11.0 ps at SS, +7.2 ps at TT, +2.0 ps at FF (-0.36 ps at FF before the threshold-voltage stage) | `signoff` slack |
+| Clock skew, each clock | 80 ps | core 112.4 ps (open), receive 24.1 ps, AXI4-Lite 9.2 ps (slow corner, extracted) | `make clock-skew` |
+| `cfg_clk` to `core_clk` offset | 80 ps | +2.1 ps | `make clock-skew` |
+| Port register skew | a twentieth of the period | 34.5 ps core, 9.0 ps receive, 4.5 ps AXI4-Lite at SS | `signoff` clocks |
+| Clock pin slew at TT | 60 ps | 40.3 ps, 0 of 19,088 pins over | `signoff` clocks |
+| Data slew | 0.32 ns | 0.2965 ns at SS, 0.3006 ns at TT, 0.3149 ns at FF, 0 pins over | `signoff` electrical |
+| Instances | about 50,000 | 73,654 standard cells, taps and fill aside (61,440 after synthesis) | `make cell-counts`, `signoff` size |
+| Utilization at the start | 52% | 52.9% after placement, 62.26% routed | `make utilization` |
 | Outline | 1.6 : 1, at most 29,650 um2 | 217.120 x 136.480 um, 29,633 um2, fixed | `signoff` goals |
-| SLVT share | at most 32% | 0.30% | `make slvt-share` |
+| SLVT share | at most 32% | 0.33% | `make slvt-share` |
 | Write burst, 16 beats | 17.0 cycles | 17.00 | bench run `workload` |
 | Two-way rate | reported | 1.709 beats per cycle | bench run `workload` |
 | W credit loop | 43 cycles, below 48 credits | 42 cycles | bench run `workload` |
 | NAK recovery | 16 cycles | 9 | bench run `crc_errors` |
-| Restart turnaround | under 24 cycles, so that a round trip stays under the 48 cycles of three clear blocks | 9 to 11 cycles (50 restarts) | bench run `resets` (commit `3776219`) |
-| Coverage | 90% of lines and branches | 99.86% of lines (1,438 of 1,440) and 99.85% of branches (666 of 667) with the thirteenth run, one exclusion; 99.7% of both by the twelve runs of the design's own bench alone. Not covered: the saturation of a 32-bit counter at 0xFFFF_FFFF | `signoff` coverage (commit `3776219`) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (default draw); 27 of 30, 20 of 20 (`--seed 2`) | `signoff` mutants (commit `3776219`) |
-| Static IR drop | 3% of 0.7 V per rail; goal 19 mV | VDD 16.0 mV (2.29%), VSS 19.7 mV (2.82%); goal open | `signoff` ir, goals |
-| Power | reported | 90.6 mW on the bench workload at TT, 60.7 mW of it in the macros | `signoff` power |
+| Restart turnaround | under 24 cycles, so that a round trip stays under the 48 cycles of three clear blocks | 9 to 11 cycles (50 restarts) | bench run `resets` |
+| Coverage | 90% of lines and branches | 99.86% of lines (1,438 of 1,440) and 99.85% of branches (666 of 667) with the thirteenth run, one exclusion; 99.7% of both by the twelve runs of the design's own bench alone. Not covered: the saturation of a 32-bit counter at 0xFFFF_FFFF | `signoff` coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (default draw); 27 of 30, 20 of 20 (`--seed 2`) | `signoff` mutants (the `--seed 2` draw on commit `3776219`) |
+| Static IR drop | 3% of 0.7 V per rail; goal 19 mV | VDD 16.2 mV (2.31%), VSS 19.9 mV (2.84%); goal open | `signoff` ir, goals |
+| Power | reported | 91.5 mW on the bench workload at TT | `signoff` power |
 | Detailed routing | no violation | 0 violations, 0 shorts (the ECO stage's reroute too) | `signoff` routing |
 | DRC and LVS | no violation | DRC clean in the 62 of 308 windows that the deck ran on; LVS clean | `signoff` drc, lvs |
-| Manufacturing rules report | zero violations | 0 shapes on reserved tracks, 0 padding violations, every trunk net with its rule; 5,557 trunk runs off M6 and M7 (open) | `make rules-report` |
+| Manufacturing rules report | zero violations | 0 shapes on reserved tracks, 0 padding violations, every trunk net with its rule; 5,843 trunk runs off M6 and M7 (open) | `make rules-report` |
 | Scan chains | 16, balanced within 10% per domain | 16 chains pass the shift simulation on the final netlist | `make scan-sim` |
-| Hand-off views | checked | abstract pins and size, four copies in R0, MX, MY and R180, and the Liberty models at SS, TT and FF (2,827 port checks each, 0.0 ps apart) pass | `make handoff-checks` |
+| Hand-off views | checked | on `full_pass_5_eco`: abstract pins and size, four copies in R0, MX, MY and R180, and the Liberty models at SS, TT and FF (2,827 port checks each, 0.0 ps apart) pass; on `full_pass_6` being built | `make handoff-checks` |
 
 Timing is read with scan flops, clock gates, 5% OCV, the 10% macro derate
 and the uncertainties in. The SRAM macros have typical timing views only, so
 every figure that depends on them is an estimate, power and drop included.
 
-## Release 1.2
+## Release 1.3
 
-The release is tagged `v1.2`. It hands off the routed block of
-`full_pass_5_eco`, which is not signed off: the IR goal, core clock skew and
-the trunk rule stay open, as listed above. Release `v1.1` handed off
+The release is tagged `v1.3`. It hands off the routed block of
+`full_pass_6`, which is not signed off: the IR goal, core clock skew and
+the trunk rule stay open, as listed above. Release `v1.2` handed off
+`full_pass_5_eco` (the RTL before the link training mends), `v1.1`
 `full_pass_5` and `v1.0` `full_pass_4`.
 
 | View | File in `build/handoff/` |
@@ -106,20 +100,21 @@ the trunk rule stay open, as listed above. Release `v1.1` handed off
 | The same with the earliest clock-to-output (read with `-min`) | `elvan_d2d_slow_min.lib`, `elvan_d2d_typical_min.lib`, `elvan_d2d_fast_min.lib` |
 
 To build them, run `make signoff` (or `make final`; both include the ECO
-stage) and then `make handoff` and `make handoff-checks`. The views are build results and are not in the
+stages) and then `make handoff` and `make handoff-checks`. The views are build results and are not in the
 repository. `doc/integration.rst` tells the chip team how to place, clock,
 supply and test a copy. Known limits of the release:
 
-- Hold at FF has 4.5 ps to spare, on a W queue scan link; setup at SS
-  6.6 ps, from `m_axi_arready` into a clock gate copy of the AR queue.
+- Hold at FF has 2.0 ps to spare, from the arbiter's slot register into a
+  replay buffer macro's data input; setup at SS 9.1 ps, from `m_axi_wready`
+  into the W register slice.
 - The Liberty models leave out the block's own OCV (`write_timing_model`
   ignores derates), and their output tables are exact at the constraints'
   10 fF load only. A top that reads only the `-max` views is optimistic for
   output hold.
-- Core clock skew is 103.1 ps against 80 ps.
-- The clock trunks leave M6 and M7 in 5,557 runs, against the first
+- Core clock skew is 112.4 ps against 80 ps.
+- The clock trunks leave M6 and M7 in 5,843 runs, against the first
   manufacturing rule.
-- The static drop on VSS is 19.7 mV, inside the 3% check but over the 19 mV
+- The static drop on VSS is 19.9 mV, inside the 3% check but over the 19 mV
   goal.
 
 ## RTL freeze
@@ -155,26 +150,30 @@ Closed:
 - Three Murphi models of the link protocol, its training and restart, and its
   pipeline (`make model`,
   outside CI), and the flit reference model.
-- Full-size RTL of every unit, with the W register slice.
+- Full-size RTL of every unit, with the W register slice and the link
+  training mends of `decf341` to `eae01db`.
 - The testbench (twelve runs and one extra run), with the partner model's PB
-  refresh, SKIP flits in its own pattern streams and a second failing lane;
-  coverage 100% of lines and branches, mutants 30 of 30 and 20 of 20 on the
-  default draw; the four-state check.
+  refresh, SKIP flits in its own pattern streams, a second failing lane, and
+  restarts of either end at every training count; coverage 99.86% of lines
+  and 99.85% of branches, mutants 30 of 30 and 20 of 20 on the default draw;
+  the four-state check.
 - A fixed outline of 217.120 x 136.480 um that puts the reserved tracks of
   copies in R0, MX, MY and R180 on one grid (`make handoff-copies` passes).
-- A routed database and GDS of the full block from `make` on an empty build
-  folder (`full_pass_5`), with 0 routing violations, DRC and LVS clean, the IR
-  check passed on both rails, and clock pin slew within 60 ps at TT after the
-  W queue's clock gates were copied next to their registers.
+- A routed database and GDS of the full block from `make signoff` on an
+  empty build folder (`full_pass_6`), with 0 routing violations, DRC and LVS
+  clean, the IR check passed on both rails, and clock pin slew within 60 ps
+  at TT.
 - Setup, hold and data slew at every corner and in both modes, by the ECO
-  stage on that routed database (`full_pass_5_eco`): 102 hold buffers, one
-  buffer among the far loads of the W queue test enable, 20 resized cells,
-  and a reroute of the 232 changed nets to 0 violations. The stage runs by
-  default between `route` and `final`.
+  stage on that routed database (137 hold buffers, one buffer among the far
+  loads of the W queue test enable, 5 resized cells, a reroute of the 296
+  changed nets to 0 violations) and the threshold-voltage stage after it
+  (one SLVT buffer made LVT for a 0.36 ps hold miss that the reroute left,
+  with no wire changed). Both stages run by default between `route` and
+  `final`.
 - Scan: 16 chains (13 core, 2 receive, 1 configuration), stitched after
   global placement and regrouped along the tree, every `scan_out` buffered;
   the shift simulation passes on the final netlist.
-- Utilization 62.0% and SLVT share 0.30% on the routed database.
+- Utilization 62.26% and SLVT share 0.33% on the routed database.
 - `make handoff` and `make handoff-checks` on the routed database: the
   abstract's pins and size agree with the database and the GDS, four copies
   keep their reserved tracks on the kit's grid, and the two-sided Liberty
@@ -184,13 +183,14 @@ Closed:
   run on 14 threads (9 passed, 0 failed).
 
 Open (each listed in `signoff/pending`):
-- The IR goal of 19 mV: 19.7 mV on VSS at a reorder window macro. Grids A,
+- The IR goal of 19 mV: 19.9 mV on VSS at a reorder window macro. Grids A,
   C, E and E2 were tried, and E2 has M9 at the deck's widest strap; the 3%
   check passes on both rails.
-- Core clock skew 103.1 ps (121.4 ps in `full_pass_4`), estimated at 72.5 ps
-  by the tree step; the spread runs from the slave port's read-entry
-  registers (365.6 ps) to the W queue's (468.7 ps).
-- 5,557 trunk runs off M6 and M7. The gate copies doubled the trunk nets.
+- Core clock skew 112.4 ps (103.1 ps in `full_pass_5_eco`, 121.4 ps in
+  `full_pass_4`), estimated at 77.3 ps by the tree step; the spread runs from
+  the slave port's B output queue registers (364.3 ps) to the W queue's
+  (476.6 ps).
+- 5,843 trunk runs off M6 and M7. The gate copies doubled the trunk nets.
   Three methods were tried (`runs/08_fourth_full_pass.rst`); the one that
   works in a window stops in OpenROAD 26Q2 with a crash or DRT-0218.
 
@@ -199,18 +199,18 @@ Rows that have not had three are marked "no".
 
 | Row | Attempts | Three? | Best figure |
 |---|---|---|---|
-| Setup at SS (closed) | the W register slice closed the earlier class; repair at the tree and global route; the ECO stage with a 10 ps margin | closed | +6.6 ps (`full_pass_5_eco`) |
-| Hold at FF (closed) | repair at the tree on delay cells at both corners; the ECO stage, whose reroute now finishes | closed | +4.5 ps (`full_pass_5_eco`) |
-| Data slew (closed) | a 20% slew margin; a buffer on every `scan_out`; a buffer among the far loads in the ECO stage | closed | 0.3079 ns at FF (`full_pass_5_eco`) |
-| IR goal | grids A, C, E and E2 | yes | 19.7 mV (`full_pass_5`, `full_pass_5_eco`) |
-| Core skew | clock wires split at 50 um; smaller clusters with 30 um splitting (trial, 201.5 ps estimated); gate copies with a wide W queue | yes | 103.1 ps (`full_pass_5_eco`) |
-| Trunk runs | the global router's clock layers; guides lifted to M6 and M7; a trunk-first route (crashes in OpenROAD 26Q2) | yes | 4,237 (`full_pass_4`), 5,557 now |
+| Setup at SS (closed) | the W register slice closed the earlier class; repair at the tree and global route; the ECO stage with a 10 ps margin | closed | +9.1 ps (`full_pass_6`) |
+| Hold at FF (closed) | repair at the tree on delay cells at both corners; the ECO stage, whose reroute now finishes; the threshold-voltage stage after it | closed | +2.0 ps (`full_pass_6`) |
+| Data slew (closed) | a 20% slew margin; a buffer on every `scan_out`; a buffer among the far loads in the ECO stage | closed | 0.3149 ns at FF (`full_pass_6`) |
+| IR goal | grids A, C, E and E2 | yes | 19.7 mV (`full_pass_5`, `full_pass_5_eco`), 19.9 mV now |
+| Core skew | clock wires split at 50 um; smaller clusters with 30 um splitting (trial, 201.5 ps estimated); gate copies with a wide W queue | yes | 103.1 ps (`full_pass_5_eco`), 112.4 ps now |
+| Trunk runs | the global router's clock layers; guides lifted to M6 and M7; a trunk-first route (crashes in OpenROAD 26Q2) | yes | 4,237 (`full_pass_4`), 5,843 now |
 
 ## Known weaknesses
 
-- The block holds 73,388 standard cells against the planned 50,000; tree,
-  hold and repair cells are 15,262 of them and the clock gate copies 976
-  (`make cell-counts`).
+- The block holds 73,654 standard cells against the planned 50,000; tree,
+  hold and repair cells are 15,515 of them (`make cell-counts` on
+  `full_pass_6`).
 - The grid script draws M5 straps at the window macros' edges that cross no
   macro pin and lose their only stacks near reserved tracks; the final stage
   takes these 8 straps off (PSM-0069 otherwise), but the grid script should
@@ -221,14 +221,15 @@ Rows that have not had three are marked "no".
   enables then reach up to 17 gates, and setup into them starts about 200 ps
   short before repair at the tree.
 - The route stage runs detailed routing on 14 threads alone, bounded at
-  iterations 0 to 10; `full_pass_5` reached 0 violations after seven
-  iterations in 104.6 minutes.
+  iterations 0 to 10; `full_pass_6` reached 0 violations after seven
+  iterations in 88 minutes.
 - The ECO stage's reroute can stop with `DRT-1231` on a net that it did not
   touch, beside a new cell; each such stop costs a new attempt (two of three
-  attempts, 34 minutes, in `full_pass_5_eco`). The stage repairs setup with
+  attempts, 34 minutes, in `full_pass_5_eco`; two of three, 51 minutes, in
+  `full_pass_6`). The stage repairs setup with
   10 ps to spare because its own extraction read setup 5 ps better than
   sign-off on `full_pass_5`.
-- Hold at FF has 4.5 ps to spare on the routed block. Timing a top flat, with
+- Hold at FF has 2.0 ps to spare on the routed block. Timing a top flat, with
   the block's netlist and parasitics, can read hold inside a block a few ps
   worse than the block alone; no flat top was timed.
 - The hand-off models' output tables are moved onto the block's own arrivals
