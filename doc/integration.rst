@@ -7,14 +7,17 @@ field. This page tells you how to place, clock, constrain, supply and test a
 copy in the top. The function is in the Elvan-D2D specification, and the ports
 and registers are in the Elvan-D2D interface description.
 
-Every figure below comes from run ``full_pass_5_eco`` unless stated: run
-``full_pass_5`` (RTL commit ``5e7d93f``, flow commit ``b38e18b``) continued by
-the ECO stage of commit ``c18137b``, which added hold and slew buffers and
-rerouted 232 data nets but left the clock trees as they were, so the clock
-figures are those of ``full_pass_5``. The block is not signed off, and the
-figures marked as changing will move with the next full pass. The two SRAM
-macros have typical timing views only, so every timing, power and drop
-figure that depends on them is an estimate.
+Every figure below comes from run ``full_pass_6`` unless stated: RTL commit
+``eae01db`` built from an empty build folder with the flow of commit
+``17cc910`` through its ECO stage, continued by the threshold-voltage ECO
+stage of commit ``f426c0e``, which swapped one SLVT buffer to LVT for a hold
+miss of -0.36 ps that the ECO reroute left. The hand-off views have not yet
+been written or checked for ``full_pass_6``, so the checks of the views and
+the insertion delays under Clocks are those of run ``full_pass_5_eco`` (RTL
+``5e7d93f``, flow ``b38e18b``, ECO stage of ``c18137b``). The block is not
+signed off, and the figures marked as changing will move with the next full
+pass. The two SRAM macros have typical timing views only, so every timing,
+power and drop figure that depends on them is an estimate.
 
 Hand-off views
 --------------
@@ -137,7 +140,7 @@ The block times ``core_clk`` to ``cfg_clk`` paths as synchronous. You must
 divide ``core_clk`` by 2 at the top and deliver ``cfg_clk`` with its rising
 edge in phase with a rising edge of ``core_clk`` at the block's pins. Inside the
 block, the ``cfg_clk`` tree is delayed at its root to match the mean arrival of
-the core tree (offset -1.8 ps at SS), so the pins are the only place where
+the core tree (offset +2.1 ps at SS), so the pins are the only place where
 the top must keep the two in phase.
 
 The port budgets count from the mean register arrival of each clock, which
@@ -175,8 +178,10 @@ and the forwarded clock and its lanes must reach the pins matched. If you time t
 Liberty model with propagated clocks, the model adds its insertion delay
 itself, and you then set the external delays at the block's pins as the
 budget plus this latency (inputs) or minus it (outputs). The figures are
-those of run ``full_pass_5_eco``. The core tree skew is 103.1 ps against 80 ps
-and is open, so these arrivals will change with the next pass.
+those of run ``full_pass_5_eco``, because the views of ``full_pass_6`` have not
+been written yet. In run ``full_pass_6`` the core tree skew is 112.4 ps
+against 80 ps (register arrivals 364.3 to 476.6 ps at SS) and is open, so
+these arrivals will change with the next pass.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -201,9 +206,10 @@ its own cells.
 ``make handoff-model-timing`` compares every port's setup and hold slack in
 a one-instance top through both views with the block's own at SS, TT and FF.
 On the views of ``full_pass_5_eco`` all 2,827 checks of each corner agree to
-0.0 ps. At other loads the output tables follow the
-tool's slope for the driving cell alone: with 20 fF at SS, setup on
-``m_axi_wstrb[4]`` was optimistic by 4.9 ps and hold pessimistic by 5.0 ps.
+0.0 ps. The check has not been run on ``full_pass_6``. At other loads the
+output tables follow the tool's slope for the driving cell alone: with 20 fF
+at SS on the views of ``full_pass_4``, setup on ``m_axi_wstrb[4]`` was
+optimistic by 4.9 ps and hold pessimistic by 5.0 ps.
 Keep the output loads near 10 fF, or time the block flat from its netlist
 and SPEF where a port's margin is smaller than that.
 
@@ -255,7 +261,7 @@ Scan is full, with 16 chains, each in one clock domain:
      - Flops per chain
    * - ``scan_in[12:0]`` to ``scan_out[12:0]``
      - ``core_clk``
-     - 1,304 to 1,305
+     - 1,328 to 1,329
    * - ``scan_in[14:13]`` to ``scan_out[14:13]``
      - ``rx_clk``
      - 832 to 833
@@ -341,7 +347,7 @@ tracks an origin of 0.004 um, or reach the pins with off-track access.
 
 ``make handoff-copies`` places four copies of the abstract in these
 orientations and checks the table. It passes on the views of run
-``full_pass_5_eco``.
+``full_pass_5_eco`` and has not been run on those of ``full_pass_6``.
 
 Power
 -----
@@ -360,17 +366,17 @@ out. If your bumps are sparser, the drop inside the block grows.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run ``full_pass_5_eco``)
+   * - Figure (run ``full_pass_6``)
      - Value
      - Status
    * - Power, bench workload at TT
-     - 90.6 mW, 60.7 mW of it in the macros
+     - 91.5 mW, 60.8 mW of it in the macros
      - estimate, typical-only SRAM models with 3 mW a macro added
    * - Static drop on ``VDD``
-     - 16.0 mV (2.29%)
+     - 16.2 mV (2.31%)
      - passes 3% of 0.7 V
    * - Static drop on ``VSS``
-     - 19.7 mV (2.82%)
+     - 19.9 mV (2.84%)
      - passes 3% of 0.7 V, over the project's goal of 19 mV (open)
 
 The drop limit of 3% is the block's share, and the top's own drop adds to
@@ -429,7 +435,7 @@ too little margin for a good recovery.
 Timing status
 -------------
 
-The block is not signed off. In run ``full_pass_5_eco`` the worst setup slack
-is +6.6 ps at SS and the worst hold slack +4.5 ps at FF. The receive clock and
+The block is not signed off. In run ``full_pass_6`` the worst setup slack
+is +9.1 ps at SS and the worst hold slack +2.0 ps at FF. The receive clock and
 the AXI4-Lite clock meet their periods. The block's timing rests on typical
 SRAM views with a 10% derate, so every figure here is an estimate.

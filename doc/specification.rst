@@ -1113,8 +1113,8 @@ the fixed outline it gives 17.1 mV at the worst macro and 7.5 mV at the median
 cell. On the routed database of run ``full_pass_4`` the solver measured
 16.9 mV (2.42%) on VDD and 20.7 mV (2.95%) on VSS, both at register-file banks.
 With M9 straps at the deck's widest 2.0 um every 6.0 um and M8 straps 1.56 um
-wide (grid E2), run ``full_pass_5`` measured 16.0 mV (2.29%) on VDD and
-19.7 mV (2.82%) on VSS, with the workload's power up from 85.7 to 90.6 mW.
+wide (grid E2), run ``full_pass_6`` measured 16.2 mV (2.31%) on VDD and
+19.9 mV (2.84%) on VSS, with the workload's power up from 85.7 to 91.5 mW.
 The check of 3% passes, and the project's goal of 19 mV misses on VSS. These
 figures rest on estimated macro power and are therefore estimates. Each bump
 feeds one point of one M9 strap. A real bump's pad covers several straps of
@@ -1175,26 +1175,27 @@ tree. Before the tree is built, every clock gate whose registers number more
 than 24 or span more than 50 um gets a copy for each local group of them,
 placed at the group's middle, with the same clock, enable and test enable
 (976 copies in ``full_pass_5``). The tree step also splits clock wires longer
-than 50 um. On the routed database of run ``full_pass_5`` the skew script
-reads 103.3 ps for the core clock (72.5 ps estimated at the tree), 29.8 ps for
-the receive clock, 6.0 ps for ``cfg_clk`` and an offset of -1.8 ps, and every
-register clock pin is within 60 ps of slew at TT. The copies' enables reach up
-to 17 gates each, so setup into them starts about 200 ps short before repair
-at the tree, which closes it.
+than 50 um. On the routed database of run ``full_pass_6`` the skew script
+reads 112.4 ps for the core clock (77.3 ps estimated at the tree), 24.1 ps for
+the receive clock, 9.2 ps for ``cfg_clk`` and an offset of +2.1 ps, and every
+register clock pin is within 60 ps of slew at TT (40.3 ps at worst). The
+copies' enables reach up to 17 gates each, so setup into them starts about
+200 ps short before repair at the tree, which closes it.
 
 Sizes
 ~~~~~
 
 The planned size of about 50,000 placed instances does not hold. At
 ``DESKEW_DEPTH`` 7, the smallest depth that meets the skew tolerance, the
-synthesized netlist of run ``full_pass_5`` holds 61,468 cells (60,060 in
-``full_pass_3``, before the W register slice), among them 19,070 flops and
-510 clock gates. Placement holds 61,182 standard cells, and the routed block
-73,275 with the 976 clock gate copies and the tree, hold and repair cells
-(fillers, decaps and taps not counted; 69,915 in ``full_pass_4``). The ECO stage of run ``full_pass_5_eco`` adds 102 hold
-buffers and 11 other buffers, for 73,388 in all. The difference is carried by the units themselves, mainly the master
-port's 48-entry W queue and the slave port's two 32-entry outstanding tables,
-each entry behind its own clock gate.
+synthesized netlist of run ``full_pass_6`` holds 61,440 cells (60,060 in
+``full_pass_3``, before the W register slice). That of run ``full_pass_5``
+held 61,468, among them 19,070 flops and 510 clock gates, and its placement
+61,182 standard cells. The routed block of run ``full_pass_6`` holds 73,654
+with the clock gate copies and the tree, hold and repair cells, and with the
+137 hold buffers and 10 other buffers of its ECO stage (fillers, decaps and
+taps not counted; 69,915 in ``full_pass_4``). The difference is carried by
+the units themselves, mainly the master port's 48-entry W queue and the slave
+port's two 32-entry outstanding tables, each entry behind its own clock gate.
 
 The table gives the routed block of run ``full_pass_5`` by unit and kind, as
 ``make cell-counts`` reports it. Flat synthesis keeps unit names only on
