@@ -11,10 +11,9 @@ Every figure below comes from run ``full_pass_6`` unless stated: RTL commit
 ``eae01db`` built from an empty build folder with the flow of commit
 ``17cc910`` through its ECO stage, continued by the threshold-voltage ECO
 stage of commit ``f426c0e``, which swapped one SLVT buffer to LVT for a hold
-miss of -0.36 ps that the ECO reroute left. The hand-off views have not yet
-been written or checked for ``full_pass_6``, so the checks of the views and
-the insertion delays under Clocks are those of run ``full_pass_5_eco`` (RTL
-``5e7d93f``, flow ``b38e18b``, ECO stage of ``c18137b``). The block is not
+miss of -0.36 ps that the ECO reroute left. The insertion delay table under
+Clocks is that of run ``full_pass_5_eco`` (RTL ``5e7d93f``, flow ``b38e18b``,
+ECO stage of ``c18137b``). The block is not
 signed off, and the figures marked as changing will move with the next full
 pass. The two SRAM macros have typical timing views only, so every timing,
 power and drop figure that depends on them is an estimate.
@@ -177,9 +176,10 @@ mean ``rx_clk`` register arrival, about 158 ps after the ``rx_clk`` pin at SS,
 and the forwarded clock and its lanes must reach the pins matched. If you time the block through the
 Liberty model with propagated clocks, the model adds its insertion delay
 itself, and you then set the external delays at the block's pins as the
-budget plus this latency (inputs) or minus it (outputs). The figures are
-those of run ``full_pass_5_eco``, because the views of ``full_pass_6`` have not
-been written yet. In run ``full_pass_6`` the core tree skew is 112.4 ps
+budget plus this latency (inputs) or minus it (outputs). The table gives the
+views of run ``full_pass_5_eco``. On those of ``full_pass_6`` the mean
+register arrivals at SS are 390.0 ps (``core_clk``), 393.7 ps (``cfg_clk``)
+and 158.5 ps (``rx_clk``). In run ``full_pass_6`` the core tree skew is 112.4 ps
 against 80 ps (register arrivals 364.3 to 476.6 ps at SS) and is open, so
 these arrivals will change with the next pass.
 
@@ -205,8 +205,8 @@ its own cells.
 
 ``make handoff-model-timing`` compares every port's setup and hold slack in
 a one-instance top through both views with the block's own at SS, TT and FF.
-On the views of ``full_pass_5_eco`` all 2,827 checks of each corner agree to
-0.0 ps. The check has not been run on ``full_pass_6``. At other loads the
+On the views of ``full_pass_6`` all 2,827 checks of each corner agree within
+the check's tolerance of 1 ps. At other loads the
 output tables follow the tool's slope for the driving cell alone: with 20 fF
 at SS on the views of ``full_pass_4``, setup on ``m_axi_wstrb[4]`` was
 optimistic by 4.9 ps and hold pessimistic by 5.0 ps.
@@ -347,7 +347,7 @@ tracks an origin of 0.004 um, or reach the pins with off-track access.
 
 ``make handoff-copies`` places four copies of the abstract in these
 orientations and checks the table. It passes on the views of run
-``full_pass_5_eco`` and has not been run on those of ``full_pass_6``.
+``full_pass_6``.
 
 Power
 -----

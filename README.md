@@ -75,7 +75,7 @@ checks unless marked.
 | DRC and LVS | no violation | DRC clean in the 62 of 308 windows that the deck ran on; LVS clean | `signoff` drc, lvs |
 | Manufacturing rules report | zero violations | 0 shapes on reserved tracks, 0 padding violations, every trunk net with its rule; 5,843 trunk runs off M6 and M7 (open) | `make rules-report` |
 | Scan chains | 16, balanced within 10% per domain | 16 chains pass the shift simulation on the final netlist | `make scan-sim` |
-| Hand-off views | checked | on `full_pass_5_eco`: abstract pins and size, four copies in R0, MX, MY and R180, and the Liberty models at SS, TT and FF (2,827 port checks each, 0.0 ps apart) pass; on `full_pass_6` being built | `make handoff-checks` |
+| Hand-off views | checked | abstract pins and size (1,442 pins), four copies in R0, MX, MY and R180, and the Liberty models at SS, TT and FF (2,827 port checks each, within 1 ps) pass | `make handoff-checks` |
 
 Timing is read with scan flops, clock gates, 5% OCV, the 10% macro derate
 and the uncertainties in. The SRAM macros have typical timing views only, so
@@ -174,7 +174,8 @@ Closed:
   global placement and regrouped along the tree, every `scan_out` buffered;
   the shift simulation passes on the final netlist.
 - Utilization 62.26% and SLVT share 0.33% on the routed database.
-- `make handoff` and `make handoff-checks` on the routed database: the
+- `make handoff` and `make handoff-checks` on the routed database of
+  `full_pass_6`: the
   abstract's pins and size agree with the database and the GDS, four copies
   keep their reserved tracks on the kit's grid, and the two-sided Liberty
   models agree with the block at every port and corner.
