@@ -129,13 +129,18 @@ Own checks on the final database: scan shift simulation through all 16
 chains and the four-state check (25 outputs) pass; utilization 62.26% and
 SLVT share 0.33% pass; core clock skew (112.4 ps) and the trunk rule (5,843
 runs) fail as open rows in ``signoff/pending``. The rules report excerpt is
-``runs/rules_report_full_pass_6.txt``.
+``runs/rules_report_full_pass_6.txt``. ``make handoff`` and ``make
+handoff-checks`` then passed on the final database::
+
+  abstract_pins: PASS 1442 pins and the size agree with the database and the GDS
+  top_copies: PASS four copies keep their reserved tracks on the kit grid and their pins where stated
+  model_timing: PASS the slow model agrees with the block at 2827 port checks
+  model_timing: PASS the typical model agrees with the block at 2827 port checks
+  model_timing: PASS the fast model agrees with the block at 2827 port checks
 
 Not done or not checked
 -----------------------
 
-- The hand-off views (``make handoff``, ``make handoff-checks``) were not
-  built on this run's database.
 - The core skew rose from 103.1 to 112.4 ps with the same tree scripts; the
   spread still runs from early slave-port registers to the W queue. No new
   tree attempt was made.
