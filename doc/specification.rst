@@ -379,17 +379,27 @@ the 9 lanes hold TRAIN words, plain or complemented, at that time, and every
 lane has shown its TRAIN word with count 15 since the search began or has
 fallen silent. The receiver then sets the train error status and interrupt,
 discards its FIFOs and starts again. A full FIFO while fewer lanes carry TRAIN
-words (the partner is still sending data) only restarts the search. A full
-FIFO while some lane has not yet shown its word with count 15 in this search
-makes the waiting lanes discard that word, and the search goes on. This
-happens when the search starts after the early lanes have passed the word
-with count 15 of a block but before the late lane has, so that the late lane
-would wait for the next block. The search begins after reset, after a loss of
-alignment, after a train error and after a full FIFO without TRAIN words. No data is delivered while the receiver is not aligned.
-Because the TRAIN count repeats every 16 words, a skew of 16 - k words looks
-like a skew of k words. The deskew depth of at most 12 words keeps every
-skew that can be tolerated below 8 words, so the aliasing never hides a skew
-beyond the tolerance within one block.
+words (the partner is still sending data) only restarts the search. The
+search begins after reset, after a loss of alignment, after a train error and
+after a full FIFO without TRAIN words. No data is delivered while the receiver
+is not aligned.
+
+While some lane has not yet shown its word with count 15 in this search, a
+lane that has held its word for more than ``DESKEW_DEPTH`` - 5 cycles, or
+whose FIFO fills, cannot line up within the tolerance with that lane's word of
+the same block. Every waiting lane then discards its word without a train
+error, and the search goes on with the next block. This happens when the
+search starts after the early lanes have passed the word with count 15 of a
+block but before the late lane has. The late lane then holds its word for 16
+words less the skew, and without the discard it would line up with the early
+lanes' next block, one block apart, and fail the skew check. The tolerance
+is at most 7 words, so the discard comes at least one word before that
+block.
+
+Because the TRAIN count repeats every 16 words, a lane late by 16 - k words
+cannot be told from a lane early by k words. When k is within the tolerance,
+such a lane lines up one block apart from the others and the link comes up.
+Its flits then fail the CRC, and recovery treats the lane as faulty.
 
 The receiver judges the skew from the synchronized fill levels that the lanes
 show when they line up. It stays aligned when the largest and the smallest

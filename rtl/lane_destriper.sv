@@ -215,12 +215,13 @@ module lane_destriper
       end else if (!head_train_start[p]) begin
         free_step[2*p+1:2*p] = (avail_two[p] & !next_train_start[p]) ? 2'd2 : 2'd1;
       end else begin
-        free_step[2*p+1:2*p] = (wait_overflow | silence_start) ? 2'd1 : 2'd0;
+        free_step[2*p+1:2*p] = (wait_overflow | hold_drop | silence_start) ? 2'd1 : 2'd0;
       end
     end
   end
 
   assign wait_overflow = !lockstep & !all_ready & (lane_wait_full != 9'd0);
+
 
   // A wait overflow measures skew only once every lane has shown its TRAIN word
   // with count 15 in this search or has fallen silent. A late lane that holds its
@@ -232,12 +233,40 @@ module lane_destriper
   assign wait_judged = &(start_shown | ready | silent | ~align_lanes);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || rx_reset_seen || lockstep || (wait_overflow && (wait_judged || !training_seen))) begin
+    if (!rst_n || rx_reset_seen || lockstep || ((wait_overflow || hold_drop) && (wait_judged || !training_seen))) begin
       start_shown <= 9'd0;
     end else begin
       start_shown <= start_shown | (ready & align_lanes);
     end
   end
+
+  // A lane that has held its TRAIN word with count 15 for more than the
+  // tolerance, while some lane has not shown its word in this search, cannot
+  // line up within the tolerance with that lane's word of the same block: the
+  // others passed it before the search began, or the skew is beyond the
+  // tolerance, which the next block shows. The waiting lanes discard their
+  // words without a train error, before the next block's words of the other
+  // lanes can line up with them one block apart. The hold count is in cycles,
+  // one word each, and is kept in a register so that the read step sees a flag.
+  logic [3:0] hold_count [9];
+  logic [8:0] held_long;
+  logic       hold_drop;
+
+  for (genvar p = 0; p < 9; p++) begin : g_hold
+    always_ff @(posedge clk) begin
+      if (!rst_n || lockstep || !ready[p]) begin
+        hold_count[p] <= 4'd0;
+        held_long[p] <= 1'b0;
+      end else begin
+        if (hold_count[p] != SKEW_LIMIT) begin
+          hold_count[p] <= hold_count[p] + 4'd1;
+        end
+        held_long[p] <= (hold_count[p] == SKEW_LIMIT);
+      end
+    end
+  end
+
+  assign hold_drop = !lockstep & !all_ready & !wait_judged & ((held_long & ready & align_lanes) != 9'd0);
 
   // A full FIFO is a train error only while most lanes carry TRAIN words (seen a cycle before)
   assign head_train = avail_one & head_train_word;
