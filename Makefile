@@ -49,7 +49,7 @@ PLACE_INPUTS := $(STAMPS)/floorplan flow/config.mk flow/rules.tcl flow/before_gl
 	flow/place_report.tcl flow/after_global_place.tcl flow/before_detail_place.tcl flow/inflate_registers.tcl
 
 .PHONY: all synth outline floorplan global-place place ci-place ci-checks check-floorplan check-floorplan-bad-case \
-	place-report picture cts global-route route eco eco-vt final model bench clean-flow floorplan-run
+	place-report picture cts global-route route eco eco-vt final model bench bench-depths bench-depths-bad-case clean-flow floorplan-run
 
 all: place
 
@@ -308,6 +308,16 @@ model:
 
 bench:
 	signoff run signoff/elvan_d2d.toml --only lock,design,bench --out build/signoff_bench
+
+# Skew search test at every deskew depth, with the RTL files named in PATCHED in place of their originals
+bench-depths:
+	scripts/bench_depths.sh $(PATCHED)
+
+# The same test must fail at depth 12 on the destriper without the hold limit
+bench-depths-bad-case:
+	@if BENCH_DEPTHS=12 BENCH_DEPTHS_OUT=build/bench_depths_bad scripts/bench_depths.sh tests/cases/lane_destriper.sv; then \
+		echo "bad case passed: the depth runs missed a cross-block lineup"; exit 1; \
+	else echo "bad case failed as it must"; fi
 
 clean-flow:
 	rm -rf $(WORK_HOME)/results $(WORK_HOME)/logs $(WORK_HOME)/reports $(WORK_HOME)/objects $(STAMPS) $(OUTLINE_MK)

@@ -95,8 +95,13 @@ package d2d_tb_pkg;
     bit [7:0]  count;
   } read_track_t;
 
-  // Deskew depth at the design's default, and the lane skew it tolerates in words
+  // Deskew depth, the design's default unless the build sets ELVAN_BENCH_DESKEW_DEPTH, and the
+  // lane skew it tolerates in words
+`ifdef ELVAN_BENCH_DESKEW_DEPTH
+  localparam int DESKEW_DEPTH = `ELVAN_BENCH_DESKEW_DEPTH;
+`else
   localparam int DESKEW_DEPTH = 7;
+`endif
   localparam int SKEW_TOLERANCE = DESKEW_DEPTH - 5;
 
   // Run state

@@ -22,6 +22,9 @@ package d2d_tests_pkg;
     // gave zero after the loop for the same counters set at the head of the task.
     int race_rounds = 0;
     int longest_pulse = 0;
+    int search_rounds = 0;
+    int search_failures = 0;
+    int search_up_longest = 0;
     int early_partner_flits = 0;
 
     function new(virtual bench_if bench);
@@ -1003,7 +1006,7 @@ package d2d_tests_pkg;
       // Spread the lanes over every skew up to the tolerance, lane 0 being the earliest
       rx_ppm = 500.0;
       foreach (rx_skew[p])
-        rx_skew[p] = (2 * p) % (SKEW_TOLERANCE + 1);
+        rx_skew[p] = (SKEW_TOLERANCE * p) % (SKEW_TOLERANCE + 1);
       bring_up();
       expect_link_stable = 1;
       reg_write(REG_IRQ_STATUS, 32'h2);
@@ -1188,11 +1191,170 @@ package d2d_tests_pkg;
         rx_skew[p] = 0;
     endtask
 
-    // Realign on a TRAIN run with lanes 0 and 1 silent and the spare lane 8 six words late. Wire 1
-    // of lane 8 is stuck at 0, which spoils the plain tail 0xA (its filler and plain TRAIN words,
-    // so it never waits itself) and keeps the complemented tail 0x5. When lanes 2 to 7 wait full
-    // on the third block, lane 8 still shows complemented words of the second block, so exactly
-    // 7 of 9 lanes hold TRAIN words and the full FIFO is a train error.
+    // Core resets of the DUT at every phase of the partner's TRAIN blocks, with the lanes skewed by
+    // up to the tolerance. The partner stays in training, so its blocks follow each other without
+    // a break, and the DUT goes up on the partner's aligned bit. The search starts, among others,
+    // after the early lanes have passed their word with count 15 but before a late lane has shown
+    // its own. No search may give a train error, and the link must come up within UP_LIMIT.
+    task test_skew_search_phases();
+      int skews[9];
+      note($sformatf("deskew depth %0d, skew tolerance %0d words, link up within %0d cycles of the reset",
+                     DESKEW_DEPTH, SKEW_TOLERANCE, UP_LIMIT));
+      partner_hold_training = 1;
+      foreach (rx_skew[p])
+        rx_skew[p] = 0;
+      power_on_reset();
+      `WAIT_UNTIL(vif.sb_link_up, 3000, "link up after the power-on reset")
+      reg_write(REG_IRQ_ENABLE, 32'h8);
+      reg_expect(REG_IRQ_STATUS, 32'h8, 0, "IRQ_STATUS train error after the power-on training");
+      reg_write(REG_IRQ_STATUS, 32'h1F);
+
+      // One lane late by the tolerance, the lane clock at the core clock's rate
+      for (int round = 0; round < 48; round++) begin
+        int late = (round * 5) % 9;
+        foreach (skews[p])
+          skews[p] = (p == late) ? SKEW_TOLERANCE : 0;
+        search_round($sformatf("lane %0d late by %0d words", late, SKEW_TOLERANCE), skews, 0.0, round);
+      end
+      search_summary("one lane late");
+
+      // One lane early by the tolerance, the lane clock 500 ppm fast
+      for (int round = 0; round < 32; round++) begin
+        int early = (round * 7) % 9;
+        foreach (skews[p])
+          skews[p] = (p == early) ? 0 : SKEW_TOLERANCE;
+        search_round($sformatf("lane %0d early by %0d words", early, SKEW_TOLERANCE), skews, 500.0, round);
+      end
+      search_summary("one lane early");
+
+      // Every skew from 0 to the tolerance, rotated over the lanes, the lane clock 500 ppm slow
+      for (int round = 0; round < 32; round++) begin
+        foreach (skews[p])
+          skews[p] = (SKEW_TOLERANCE * (p + round)) % (SKEW_TOLERANCE + 1);
+        search_round($sformatf("lanes skewed by %0d %0d %0d %0d %0d %0d %0d %0d %0d words", skews[0], skews[1],
+                               skews[2], skews[3], skews[4], skews[5], skews[6], skews[7], skews[8]),
+                     skews, -500.0, round);
+      end
+      search_summary("spread skews");
+
+      partner_hold_training = 0;
+      rx_ppm = 0.0;
+      check(search_failures == 0, $sformatf("%0d of %0d searches within the skew tolerance missed", search_failures,
+                                            search_rounds));
+    endtask
+
+    // The search lines up within two blocks and the tolerance of its start (one block to reach
+    // the next word with count 15, and one more when a late lane's word is discarded), which is
+    // within the DUT's three clear TRAIN blocks. The DUT goes up at the end of the third block,
+    // or of the fourth if it shows its aligned bit for a block first. The limit is thus 64 cycles,
+    // and 8 more for the reset synchronizer, the transmit pipeline and sb_link_up. A search that
+    // starts again costs at least one block more.
+    localparam int UP_LIMIT = 64 + 8;
+
+    function string cycles_or_never(int cycles);
+      return (cycles < 0) ? "never" : $sformatf("%0d", cycles);
+    endfunction
+
+    // Reset the DUT's core for 2 to 6 cycles, released this round's phase after the partner's word
+    // with count 15 on the lanes without skew, and watch the training that follows
+    task search_round(string setup, int skews[9], real ppm, int round);
+      int phase = round % 16;
+      int length = 2 + (round + round / 16) % 5;
+      int offset = (phase >= length) ? phase - length : phase - length + 16;
+      int reference = 0;
+      int waited = 0;
+      int error_cycle = -1;
+      int status_cycle = -1;
+      int up_cycle = -1;
+      int release_cycle;
+      bit round_over = 0;
+      bit carried;
+      bit [31:0] status;
+      bit [31:0] pending;
+      string where;
+
+      // Find the word with count 15 on a lane without skew, on the lane clock
+      while (rx_skew[reference] != 0)
+        reference++;
+      do begin
+        @(posedge vif.rx_clk);
+        waited++;
+      end while ((vif.rx_lane[20*reference +: 20] & 20'hFF0FF) != 20'hD20FA && waited < 40);
+      check(waited < 40, $sformatf("no TRAIN word with count 15 on lane %0d within 40 lane cycles", reference));
+
+      // Reset the core at the phase of this round, and change the lanes while it is in reset
+      repeat (offset) @(posedge vif.core_clk);
+      #(core_period_ns * (0.1 + 0.2 * (round % 4)));
+      vif.core_rst_n = 1'b0;
+      rx_ppm = ppm;
+      foreach (rx_skew[p])
+        rx_skew[p] = skews[p];
+      repeat (length) @(posedge vif.core_clk);
+      #(core_period_ns / 4.0);
+      vif.core_rst_n = 1'b1;
+      release_cycle = cycle_count;
+      carried = vif.sb_irq;
+      where = $sformatf("%s, core reset of %0d cycles released %0d cycles after the early lanes' word with count 15",
+                        setup, length, phase);
+
+      // Poll STATUS and watch sb_irq until the link is up again. A train error of a search that
+      // has not ended before this reset is still pending, so clear it first.
+      fork
+        begin
+          if (carried) begin
+            reg_write(REG_IRQ_STATUS, 32'h8);
+            repeat (2) @(posedge vif.cfg_clk);
+            carried = 0;
+          end
+          while (!round_over) begin
+            reg_read(REG_STATUS, status);
+            if (status[8] && status_cycle < 0)
+              status_cycle = cycle_count - release_cycle;
+          end
+        end
+        begin
+          bit down_seen = 0;
+          for (int t = 1; t <= 400 && up_cycle < 0; t++) begin
+            @(posedge vif.core_clk);
+            if (vif.sb_irq && !carried && error_cycle < 0)
+              error_cycle = t;
+            if (!vif.sb_link_up)
+              down_seen = 1;
+            else if (down_seen)
+              up_cycle = t;
+          end
+          round_over = 1;
+        end
+      join
+      search_rounds++;
+      if (up_cycle > search_up_longest)
+        search_up_longest = up_cycle;
+
+      // Judge the training, and see that the link stays up for a block
+      cycles(16);
+      reg_read(REG_IRQ_STATUS, pending);
+      reg_read(REG_STATUS, status);
+      if (error_cycle >= 0 || status_cycle >= 0 || pending[IRQ_TRAIN_ERROR] || up_cycle < 0 || up_cycle > UP_LIMIT ||
+          status[2:0] != 3'b110) begin
+        search_failures++;
+        note($sformatf("round %0d missed, reset released at cycle %0d: %s. Cycles after the release: sb_irq %s, STATUS bit 8 read %s, link up %s (of 400). Then IRQ_STATUS 0x%02h, STATUS 0x%04h",
+                       round, release_cycle, where, cycles_or_never(error_cycle), cycles_or_never(status_cycle),
+                       cycles_or_never(up_cycle), pending, status[15:0]));
+      end
+      reg_write(REG_IRQ_STATUS, 32'h1F);
+    endtask
+
+    task search_summary(string group);
+      note($sformatf("%s: %0d searches so far, %0d missed, link up at most %0d cycles after the release", group,
+                     search_rounds, search_failures, search_up_longest));
+    endtask
+
+    // Realign on a TRAIN run with lanes 0 and 1 silent and the spare lane 8 late by DESKEW_DEPTH - 1
+    // words (six at the default depth). Wire 1 of lane 8 is stuck at 0, which spoils the plain
+    // tail 0xA (its filler and plain TRAIN words, so it never waits itself) and keeps the
+    // complemented tail 0x5. When lanes 2 to 7 wait full on the third block, lane 8 is later than
+    // their wait and still shows complemented words of the second block, so exactly 7 of 9 lanes
+    // hold TRAIN words and the full FIFO is a train error.
     task complemented_late_spare();
       bit [31:0] status;
       int        runs_before;
@@ -1215,7 +1377,7 @@ package d2d_tests_pkg;
       rx_stuck_lane2 = 1;
       rx_stuck_value = 0;
       rx_stuck_wire = 20 * 8 + 1;
-      rx_skew[8] = 6;
+      rx_skew[8] = DESKEW_DEPTH - 1;
       repeat (10) @(posedge vif.rx_clk);
       #(core_period_ns * 0.3);
       vif.rx_rst_n = 1'b1;
@@ -3316,6 +3478,7 @@ package d2d_tests_pkg;
         "registers": test_registers();
         "slow_credits": test_slow_credits();
         "recovery_timeout": test_recovery_timeout();
+        "skew_search_phases": test_skew_search_phases();
         default: bench_error($sformatf("unknown test %s", test));
       endcase
     endtask

@@ -218,7 +218,14 @@ module elvan_d2d_tb;
     {s_axil_awaddr, s_axil_awvalid, s_axil_wdata, s_axil_wstrb, s_axil_wvalid, s_axil_bready, s_axil_araddr,
      s_axil_arvalid, s_axil_rready};
 
+  // Pass the depth only when the build sets it, because a netlist of the block has no parameter
+`ifdef ELVAN_BENCH_DESKEW_DEPTH
+  elvan_d2d #(
+    .DESKEW_DEPTH (DESKEW_DEPTH)
+  ) dut (
+`else
   elvan_d2d dut (
+`endif
     .*,
     .s_axi_awid     (dut_s_axi_awid),
     .s_axi_awaddr   (dut_s_axi_awaddr),
@@ -418,6 +425,7 @@ module elvan_d2d_tb;
       "link_failure": watchdog_ns = 12000.0;
       "recovery_timeout": watchdog_ns = 70000.0;
       "slow_credits": watchdog_ns = 15000.0;
+      "skew_search_phases": watchdog_ns = 60000.0;
       default: watchdog_ns = 9000.0;
     endcase
     if ($value$plusargs("watchdog_ns=%f", watchdog_ns))
