@@ -294,11 +294,26 @@ Rows that have not had three are marked "no".
   partner block) unnecessary once the clear blocks are in. The RTL keeps it,
   and a bench case shows that it saves the replays of a far node that goes up
   first.
-- A lane search judges skew modulo the 16-word TRAIN block, so a skew of
-  16 - k words reads as k words. In the back-to-back smoke bench at a depth
-  of 12, skews of 10 to 12 words come up as 6 to 4 words without a train
-  error, with the RTL of `2517727` as with this one; 9 words give a train
-  error in both.
+- A lane search judges skew modulo the 16-word TRAIN block, so a lane late
+  by 16 - k words cannot be told from one early by k words. With the hold
+  limit of `d78edaf`, a lane late by 16 - k words with k within the
+  tolerance lines up one block apart, without a train error, and recovery
+  then finds its CRC errors. At a depth of 12 that is a lane 9 words late or
+  more, and at a depth of 10, 11 words or more, as seen in a scratch copy of
+  the bench after a reset of both ends, which no committed run repeats.
+  Before the hold limit, 9 words at a depth of 12 gave a train error after
+  that reset; by reasoning they came up at the search phases at which a lane
+  7 words early came up, since both give the lanes the same words. The smoke
+  bench (`tests/smoke/run.sh`) shows that 8 words at a depth of 12 give a
+  train error.
+- The hold limit counts core cycles, one word each. By reasoning, with the
+  lane clock up to 500 ppm slow a lineup at exactly the tolerance can come a
+  cycle late once in about 2,000 words; the waiting lanes then discard their
+  words without a train error and line up on the next block. The
+  `skew_search_phases` run meets this only by chance in its +-500 ppm rounds.
+- `skew_search_phases` runs at depths 7 to 12 in `make bench-depths`, which
+  CI runs, and not in the sign-off bench, whose twelve runs and one extra run
+  are all taken; the sign-off bench builds at the delivered depth of 7.
 - The mutant figures above are for the default draw. A second draw
   (`--seed 2`) caught 21 of 30 and 16 of 20. The runs then gained a split
   TRAIN block, a link drop with write data held at `m_axi`, twelve writes
@@ -333,7 +348,7 @@ for `make model` only.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI steps: bench with coverage and mutants, reference model, four-state check, flow through detailed placement, `signoff --early`, floorplan check, each with its bad case |
+| `make ci` | the CI steps: bench with coverage and mutants, the lane search at every deskew depth, reference model, four-state check, flow through detailed placement, `signoff --early`, floorplan check, each with its bad case |
 | `make place` | synthesis, floorplan, power grid, rules and placement, with reports and the picture |
 | `make cts`, `make global-route`, `make route`, `make final` | the clock trees, routing and the final database with GDS, each stage kept and rerun only when its inputs change |
 | `make signoff` | the flow to GDS, the whole `signoff` run and the project's own checks beside it (`SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`) |
@@ -345,6 +360,7 @@ for `make model` only.
 | `make handoff` | the hand-off views in `build/handoff/` from the final database: GDS, abstract LEF, netlist, SPEF, the SDC of each mode and two Liberty models (late and early clock-to-output) at the slow, typical and fast corners. The abstract blocks M6 and M7 in stripes that leave every reserved track open, and the target reads them back to check this (`make handoff-bad-case` widens one stripe over a track, and the check must fail) |
 | `make scan-sim` | scan shift simulation through all 16 chains (`SCAN_NETLIST=` a netlist or database) |
 | `make bench` | `signoff run signoff/elvan_d2d.toml --only lock,design,bench` |
+| `make bench-depths` | the bench's `skew_search_phases` run built at each deskew depth from 7 to 12 (`PATCHED=` an RTL file in place of its original; `make bench-depths-bad-case` must fail on the destriper without the hold limit) |
 | `make model` | the three Murphi models (about 12 minutes) |
 | `make four-state` | four-state reset check in Icarus |
 | `tests/smoke/run.sh` | two blocks back to back |
