@@ -57,7 +57,7 @@ module lane_destriper
   logic        all_ready;
   logic [8:0]  lane_wait_full;
   logic [8:0]  lane_full;
-  logic        wait_overflow;
+  logic        wait_overflow, hold_drop;
   logic [8:0]  head_train;
   logic        training_seen;
   logic        overflow;
@@ -242,15 +242,15 @@ module lane_destriper
 
   // A lane that has held its TRAIN word with count 15 for more than the
   // tolerance, while some lane has not shown its word in this search, cannot
-  // line up within the tolerance with that lane's word of the same block: the
-  // others passed it before the search began, or the skew is beyond the
-  // tolerance, which the next block shows. The waiting lanes discard their
-  // words without a train error, before the next block's words of the other
-  // lanes can line up with them one block apart. The hold count is in cycles,
-  // one word each, and is kept in a register so that the read step sees a flag.
+  // line up within the tolerance with that lane's word of the same block.
+  // Either the others passed that word before the search began, or the skew
+  // is beyond the tolerance, which the next block shows. The waiting lanes
+  // therefore discard their words without a train error, before the next
+  // block's words of the other lanes can line up with them one block apart.
+  // The hold count is in cycles, one word each, and is kept in a register so
+  // that the read step sees a flag.
   logic [3:0] hold_count [9];
   logic [8:0] held_long;
-  logic       hold_drop;
 
   for (genvar p = 0; p < 9; p++) begin : g_hold
     always_ff @(posedge clk) begin
