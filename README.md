@@ -43,22 +43,26 @@ leaves it), a false train error when the lane search starts inside a block,
 the count of two unattributed errors in one cycle, and a SKIP flit between a
 re-arming AW flit and its first W beat.
 
-**Open at this commit: the sign-off of run `full_pass_7`.** The lane search
-mend of commit `d78edaf` (declaration order in `5305149`, which gives a
-byte-identical synthesized netlist) changes the logic at the delivered depth,
-so the RTL freeze was reopened. `make final` took that RTL from an empty
-build folder with the flow of `17cc910` and the threshold-voltage stage of
-`f426c0e`: global route with no overflow (807,438 um), detailed route, and
-the ECO stage (186 hold buffers, 6 buffers, 6 resized, 385 nets rerouted in
-its second attempt after one DRT-1231) with 0 routing violations. The ECO
-stage's own analysis read setup +10.5 ps at SS and hold +5.0 ps at FF, and the
-threshold-voltage stage swapped no cell. Its `signoff` run and own checks were
-started and had not finished when this commit was made, so no sign-off figure
-of `full_pass_7` exists yet; the figures below are still those of
-`full_pass_6` on the RTL of `eae01db`. CI was last run on `23cc32d`, where it
-failed the four-state check and its bad case (Icarus stopped on the
-declaration order that `5305149` mends), with 9 other steps passing; a CI run
-on `5305149` was started and had not finished.
+**Run `full_pass_7` (lane search mend).** The mend of commit `d78edaf`
+(declaration order in `5305149`, which gives a byte-identical synthesized
+netlist) changes the logic at the delivered depth, so the RTL freeze was
+reopened. `make final` took that RTL from an empty build folder with the flow
+of `17cc910` and the threshold-voltage stage of `f426c0e`: global route with
+no overflow (807,438 um), detailed route, and the ECO stage (186 hold
+buffers, 6 buffers, 6 resized, 385 nets rerouted in its second attempt after
+one DRT-1231) with 0 routing violations; the threshold-voltage stage swapped
+no cell. `make signoff-run SIGNOFF_ARGS=--record` and `make own-checks` were
+then run on it directly (`make signoff` would have rebuilt from synthesis,
+because the stage stamps follow the RTL's content). Result: `SIGNOFF OPEN
+elvan_d2d (not signed off): 27 passed; open: goals`, with setup +15.3 ps and
+hold +3.0 ps, and the IR goal at 19.828 mV against 19 mV as the one open
+item. Own checks: scan shift, four-state, utilization and SLVT share (0.31%)
+pass; core clock skew 101.1 ps against 80 ps and 5,753 trunk runs below M6
+fail and stay open rows. The run's `runs/signoff.csv` rows were not kept, and
+the table below and `runs/signoff.csv` still give `full_pass_6` (RTL
+`eae01db`); no run record or hand-off views of `full_pass_7` exist yet. CI
+(`.ci/run`, empty HOME) passed on a fresh clone of `5305149`: 11 passed,
+0 failed, in 47 minutes on a loaded machine.
 
 ## Targets and results
 
