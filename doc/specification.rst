@@ -385,16 +385,21 @@ after a full FIFO without TRAIN words. No data is delivered while the receiver
 is not aligned.
 
 While some lane has not yet shown its word with count 15 in this search, a
-lane that has held its word for more than ``DESKEW_DEPTH`` - 5 cycles, or
-whose FIFO fills, cannot line up within the tolerance with that lane's word of
-the same block. Every waiting lane then discards its word without a train
-error, and the search goes on with the next block. This happens when the
-search starts after the early lanes have passed the word with count 15 of a
-block but before the late lane has. The late lane then holds its word for 16
-words less the skew, and without the discard it would line up with the early
-lanes' next block, one block apart, and fail the skew check. The tolerance
-is at most 7 words, so the discard comes at least one word before that
-block.
+lane that holds its word drops it without a train error once that lane reads
+more than ``DESKEW_DEPTH`` - 5 words beyond it, because the two can no longer
+line up within the tolerance in the same block. This happens when the search
+starts after the early lanes have passed the word with count 15 of a block
+but before the late lane has. The late lane's word then comes 16 words less
+the skew before the early lanes' next block. The late lane drops it one word
+after the tolerance, at least one word before that block, and skips the rest
+of its block at two words a cycle, so it shows its next word with count 15 at
+most a cycle after that word arrives. The distance is counted in words, from the synchronized
+fill levels and the last read step, since every lane is written on the same
+lane clock edge. A lane clock that runs fast therefore does not shorten it,
+and a word that waited in the FIFO counts from its arrival. When a fast lane
+clock brings two words in one cycle, the early lanes can show their next word
+in the cycle in which the late lane reaches the limit. The drop then wins over
+the lineup, which would join two blocks.
 
 Because the TRAIN count repeats every 16 words, a lane late by 16 - k words
 cannot be told from a lane early by k words. When k is within the tolerance,

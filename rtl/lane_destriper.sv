@@ -57,7 +57,9 @@ module lane_destriper
   logic        all_ready;
   logic [8:0]  lane_wait_full;
   logic [8:0]  lane_full;
-  logic        wait_overflow, hold_drop;
+  logic        wait_overflow;
+  logic [8:0]  drop_lane;
+  logic        hold_drop;
   logic [8:0]  head_train;
   logic        training_seen;
   logic        overflow;
@@ -212,16 +214,15 @@ module lane_destriper
     always_comb begin
       if (!avail_one[p]) begin
         free_step[2*p+1:2*p] = 2'd0;
-      end else if (!head_train_start[p]) begin
+      end else if (!head_train_start[p] | drop_lane[p] | wait_overflow | silence_start) begin
         free_step[2*p+1:2*p] = (avail_two[p] & !next_train_start[p]) ? 2'd2 : 2'd1;
       end else begin
-        free_step[2*p+1:2*p] = (wait_overflow | hold_drop | silence_start) ? 2'd1 : 2'd0;
+        free_step[2*p+1:2*p] = 2'd0;
       end
     end
   end
 
   assign wait_overflow = !lockstep & !all_ready & (lane_wait_full != 9'd0);
-
 
   // A wait overflow measures skew only once every lane has shown its TRAIN word
   // with count 15 in this search or has fallen silent. A late lane that holds its
@@ -233,40 +234,65 @@ module lane_destriper
   assign wait_judged = &(start_shown | ready | silent | ~align_lanes);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || rx_reset_seen || lockstep || ((wait_overflow || hold_drop) && (wait_judged || !training_seen))) begin
+    if (!rst_n || rx_reset_seen || lockstep || (wait_overflow && wait_judged) || ((wait_overflow || hold_drop) && !training_seen)) begin
       start_shown <= 9'd0;
     end else begin
       start_shown <= start_shown | (ready & align_lanes);
     end
   end
 
-  // A lane that has held its TRAIN word with count 15 for more than the
-  // tolerance, while some lane has not shown its word in this search, cannot
-  // line up within the tolerance with that lane's word of the same block.
-  // Either the others passed that word before the search began, or the skew
-  // is beyond the tolerance, which the next block shows. The waiting lanes
-  // therefore discard their words without a train error, before the next
-  // block's words of the other lanes can line up with them one block apart.
-  // The hold count is in cycles, one word each, and is kept in a register so
-  // that the read step sees a flag.
-  logic [3:0] hold_count [9];
-  logic [8:0] held_long;
+  // Lanes that kept their TRAIN word with count 15 last cycle, and each lane's last step
+  logic [8:0] held;
+  logic [1:0] step_last [9];
 
-  for (genvar p = 0; p < 9; p++) begin : g_hold
+  for (genvar p = 0; p < 9; p++) begin : g_held
     always_ff @(posedge clk) begin
-      if (!rst_n || lockstep || !ready[p]) begin
-        hold_count[p] <= 4'd0;
-        held_long[p] <= 1'b0;
+      if (!rst_n || rx_reset_seen) begin
+        held[p] <= 1'b0;
+        step_last[p] <= 2'd0;
       end else begin
-        if (hold_count[p] != SKEW_LIMIT) begin
-          hold_count[p] <= hold_count[p] + 4'd1;
-        end
-        held_long[p] <= (hold_count[p] == SKEW_LIMIT);
+        held[p] <= !lockstep & ready[p] & (free_step[2*p+1:2*p] == 2'd0);
+        step_last[p] <= read_step[2*p+1:2*p];
       end
     end
   end
 
-  assign hold_drop = !lockstep & !all_ready & !wait_judged & ((held_long & ready & align_lanes) != 9'd0);
+  // A held lane drops its word, without a train error, once a lane that has not
+  // shown its word in this search reads more than the tolerance beyond it. Such a
+  // lineup would join two blocks, so the drop also wins over all lanes being ready.
+  // All lanes are written on one lane clock edge, so a held lane's word lies fill
+  // words and a searching lane's read point fill - step words behind the last
+  // synchronized write count. The wait limit keeps a held fill within the
+  // tolerance + 3, so read points up to two words behind that count suffice.
+  logic [8:0] unshown;
+  logic [8:0] lag_within [5];
+  logic [4:0] lag_seen;
+
+  assign unshown = required_lanes & ~start_shown & ~silent;
+
+  for (genvar p = 0; p < 9; p++) begin : g_lag
+    for (genvar k = 0; k < 5; k++) begin : g_within
+      assign lag_within[k][p] = ({1'b0, lane_fill[4*p+3:4*p]} + 5'd2) <= (5'(k) + {3'd0, step_last[p]});
+    end
+  end
+
+  for (genvar k = 0; k < 5; k++) begin : g_seen
+    assign lag_seen[k] = (lag_within[k] & unshown) != 9'd0;
+  end
+
+  for (genvar p = 0; p < 9; p++) begin : g_drop
+    logic [4:0] fill_wide;
+
+    assign fill_wide = {1'b0, lane_fill[4*p+3:4*p]};
+    assign drop_lane[p] = !lockstep & held[p] & required_lanes[p] &
+                          ((lag_seen[0] & (fill_wide + 5'd2 > 5'(SKEW_LIMIT))) |
+                           (lag_seen[1] & (fill_wide + 5'd1 > 5'(SKEW_LIMIT))) |
+                           (lag_seen[2] & (fill_wide > 5'(SKEW_LIMIT))) |
+                           (lag_seen[3] & (fill_wide > 5'(SKEW_LIMIT) + 5'd1)) |
+                           (lag_seen[4] & (fill_wide > 5'(SKEW_LIMIT) + 5'd2)));
+  end
+
+  assign hold_drop = drop_lane != 9'd0;
 
   // A full FIFO is a train error only while most lanes carry TRAIN words (seen a cycle before)
   assign head_train = avail_one & head_train_word;
@@ -328,7 +354,7 @@ module lane_destriper
       train_error <= 1'b0;
       if (!lockstep) begin
         check_stage <= 2'd0;
-        if (all_ready) begin
+        if (all_ready && !hold_drop) begin
           lockstep <= 1'b1;
         end else if (wait_overflow) begin
           train_error <= training_seen & wait_judged;
