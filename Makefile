@@ -49,7 +49,8 @@ PLACE_INPUTS := $(STAMPS)/floorplan flow/config.mk flow/rules.tcl flow/before_gl
 	flow/place_report.tcl flow/after_global_place.tcl flow/before_detail_place.tcl flow/inflate_registers.tcl
 
 .PHONY: all synth outline floorplan global-place place ci-place ci-checks check-floorplan check-floorplan-bad-case \
-	place-report picture cts global-route route eco eco-vt final model bench bench-depths bench-depths-bad-case clean-flow floorplan-run
+	place-report picture cts global-route route eco eco-vt final model bench bench-depths bench-depths-bad-case \
+	bench-depths-edge-bad-case clean-flow floorplan-run
 
 all: place
 
@@ -309,14 +310,26 @@ model:
 bench:
 	signoff run signoff/elvan_d2d.toml --only lock,design,bench --out build/signoff_bench
 
-# Skew search test at every deskew depth, with the RTL files named in PATCHED in place of their originals
+# Skew search runs at every deskew depth, with the RTL files named in PATCHED in place of their originals
 bench-depths:
 	scripts/bench_depths.sh $(PATCHED)
 
-# The same test must fail at depth 12 on the destriper without the hold limit
+# The untimed run must fail at depth 12 on the destriper without the hold limit
 bench-depths-bad-case:
-	@if BENCH_DEPTHS=12 BENCH_DEPTHS_OUT=build/bench_depths_bad scripts/bench_depths.sh tests/cases/lane_destriper.sv; then \
+	@if BENCH_DEPTHS=12 BENCH_DEPTHS_TESTS=skew_search_phases BENCH_DEPTHS_OUT=build/bench_depths_bad \
+		scripts/bench_depths.sh tests/cases/lane_destriper.sv; then \
 		echo "bad case passed: the depth runs missed a cross-block lineup"; exit 1; \
+	else echo "bad case failed as it must"; fi
+
+# The timed run must fail at depth 12, on missed searches, with the destriper whose hold limit counts core cycles
+# from the head of the FIFO
+bench-depths-edge-bad-case:
+	@if BENCH_DEPTHS=12 BENCH_DEPTHS_TESTS=skew_search_edge BENCH_DEPTHS_OUT=build/bench_depths_edge_bad \
+		scripts/bench_depths.sh tests/cases/hold_in_cycles/lane_destriper.sv; then \
+		echo "bad case passed: the timed depth run missed a train error at the edge of the lane clock's gain"; exit 1; \
+	elif ! grep -q "timed searches within the skew tolerance missed" \
+		build/bench_depths_edge_bad/run_d12_skew_search_edge.log; then \
+		echo "bad case failed without a missed search"; exit 1; \
 	else echo "bad case failed as it must"; fi
 
 clean-flow:

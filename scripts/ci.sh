@@ -62,9 +62,10 @@ wait "$bench_pid"
 cat build/ci/bench.out
 step bench test "$(cat build/ci/bench.status 2>/dev/null)" = 0
 
-# Lane search at every deskew depth, and its bad case
+# Lane search at every deskew depth, and its bad cases
 step bench_depths make -s bench-depths
 step bench_depths_bad_case make -s bench-depths-bad-case
+step bench_depths_edge_bad_case make -s bench-depths-edge-bad-case
 
 # Pass a project check whose failing items are all listed as open in signoff/pending
 own_check_ok() {

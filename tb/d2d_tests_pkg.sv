@@ -25,6 +25,8 @@ package d2d_tests_pkg;
     int search_rounds = 0;
     int search_failures = 0;
     int search_up_longest = 0;
+    real edge_least_ps = 1.0e6;
+    real edge_most_ps = -1.0e6;
     int early_partner_flits = 0;
 
     function new(virtual bench_if bench);
@@ -1243,6 +1245,54 @@ package d2d_tests_pkg;
                                             search_rounds));
     endtask
 
+    // Core resets released where the lane clock, 500 ppm fast, has its rising edges 3 to 12 ps after
+    // the core clock's. The lane clock then gains its extra word 7 to 26 cycles later, while the
+    // search still holds a lane late or early by the tolerance. The edge relation comes round once
+    // per 2,000 cycles, so each round waits for it and the run has fewer rounds than
+    // skew_search_phases. No search may give a train error, and the link must come up within UP_LIMIT.
+    task test_skew_search_edge();
+      int skews[9];
+      note($sformatf("deskew depth %0d, skew tolerance %0d words, lane clock 500 ppm fast, link up within %0d cycles of the reset",
+                     DESKEW_DEPTH, SKEW_TOLERANCE, UP_LIMIT));
+      partner_hold_training = 1;
+      rx_ppm = 500.0;
+      foreach (rx_skew[p])
+        rx_skew[p] = 0;
+      power_on_reset();
+      `WAIT_UNTIL(vif.sb_link_up, 3000, "link up after the power-on reset")
+      reg_write(REG_IRQ_ENABLE, 32'h8);
+      reg_expect(REG_IRQ_STATUS, 32'h8, 0, "IRQ_STATUS train error after the power-on training");
+      reg_write(REG_IRQ_STATUS, 32'h1F);
+
+      // One lane late by the tolerance, every phase at four edge offsets
+      for (int round = 0; round < 64; round++) begin
+        int late = (round * 5) % 9;
+        foreach (skews[p])
+          skews[p] = (p == late) ? SKEW_TOLERANCE : 0;
+        search_round($sformatf("lane %0d late by %0d words", late, SKEW_TOLERANCE), skews, 500.0, round,
+                     3.0 + 3.0 * (round / 16));
+      end
+      search_summary("one lane late");
+
+      // One lane early by the tolerance
+      for (int round = 64; round < 80; round++) begin
+        int early = (round * 7) % 9;
+        foreach (skews[p])
+          skews[p] = (p == early) ? 0 : SKEW_TOLERANCE;
+        search_round($sformatf("lane %0d early by %0d words", early, SKEW_TOLERANCE), skews, 500.0, round,
+                     3.0 + 3.0 * (round % 4));
+      end
+      search_summary("one lane early");
+      note($sformatf("lane clock edges %0.1f to %0.1f ps after the core clock's at the releases", edge_least_ps,
+                     edge_most_ps));
+
+      partner_hold_training = 0;
+      rx_ppm = 0.0;
+      check(edge_least_ps >= 2.0 && edge_most_ps <= 13.0, "a release missed the edge window of 2 to 13 ps");
+      check(search_failures == 0, $sformatf("%0d of %0d timed searches within the skew tolerance missed",
+                                            search_failures, search_rounds));
+    endtask
+
     // The search lines up within two blocks and the tolerance of its start (one block to reach
     // the next word with count 15, and one more when a late lane's word is discarded), which is
     // within the DUT's three clear TRAIN blocks. The DUT goes up at the end of the third block,
@@ -1256,8 +1306,9 @@ package d2d_tests_pkg;
     endfunction
 
     // Reset the DUT's core for 2 to 6 cycles, released this round's phase after the partner's word
-    // with count 15 on the lanes without skew, and watch the training that follows
-    task search_round(string setup, int skews[9], real ppm, int round);
+    // with count 15 on the lanes without skew, and watch the training that follows. With an edge
+    // target the lane clock's rising edges fall that long after the core clock's at the release.
+    task search_round(string setup, int skews[9], real ppm, int round, real edge_target_ps = 0.0);
       int phase = round % 16;
       int length = 2 + (round + round / 16) % 5;
       int offset = (phase >= length) ? phase - length : phase - length + 16;
@@ -1272,15 +1323,16 @@ package d2d_tests_pkg;
       bit [31:0] status;
       bit [31:0] pending;
       string where;
+      realtime release_edge;
+      real edge_ps = -1.0;
 
       // Find the word with count 15 on a lane without skew, on the lane clock
       while (rx_skew[reference] != 0)
         reference++;
-      do begin
-        @(posedge vif.rx_clk);
-        waited++;
-      end while ((vif.rx_lane[20*reference +: 20] & 20'hFF0FF) != 20'hD20FA && waited < 40);
-      check(waited < 40, $sformatf("no TRAIN word with count 15 on lane %0d within 40 lane cycles", reference));
+      if (edge_target_ps > 0.0)
+        wait_edge_window(reference, offset + length, edge_target_ps);
+      else
+        find_block_start(reference, waited);
 
       // Reset the core at the phase of this round, and change the lanes while it is in reset
       repeat (offset) @(posedge vif.core_clk);
@@ -1290,12 +1342,29 @@ package d2d_tests_pkg;
       foreach (rx_skew[p])
         rx_skew[p] = skews[p];
       repeat (length) @(posedge vif.core_clk);
-      #(core_period_ns / 4.0);
+      release_edge = $realtime;
+      if (edge_target_ps > 0.0)
+        fork
+          begin
+            @(posedge vif.rx_clk);
+            edge_ps = ($realtime - release_edge) * 1000.0;
+          end
+          #(core_period_ns / 4.0);
+        join
+      else
+        #(core_period_ns / 4.0);
       vif.core_rst_n = 1'b1;
       release_cycle = cycle_count;
       carried = vif.sb_irq;
       where = $sformatf("%s, core reset of %0d cycles released %0d cycles after the early lanes' word with count 15",
                         setup, length, phase);
+      if (edge_target_ps > 0.0) begin
+        where = $sformatf("%s, lane clock edge %0.1f ps after the core clock edge", where, edge_ps);
+        if (edge_ps < edge_least_ps)
+          edge_least_ps = edge_ps;
+        if (edge_ps > edge_most_ps)
+          edge_most_ps = edge_ps;
+      end
 
       // Poll STATUS and watch sb_irq until the link is up again. A train error of a search that
       // has not ended before this reset is still pending, so clear it first.
@@ -1340,8 +1409,66 @@ package d2d_tests_pkg;
         note($sformatf("round %0d missed, reset released at cycle %0d: %s. Cycles after the release: sb_irq %s, STATUS bit 8 read %s, link up %s (of 400). Then IRQ_STATUS 0x%02h, STATUS 0x%04h",
                        round, release_cycle, where, cycles_or_never(error_cycle), cycles_or_never(status_cycle),
                        cycles_or_never(up_cycle), pending, status[15:0]));
+      end else if (edge_target_ps > 0.0) begin
+        note($sformatf("round %0d: %s, link up after %0d cycles", round, where, up_cycle));
       end
       reg_write(REG_IRQ_STATUS, 32'h1F);
+    endtask
+
+    // Wait on the lane clock for the TRAIN word with count 15 on a lane
+    task find_block_start(int lane, output int waited);
+      waited = 0;
+      do begin
+        @(posedge vif.rx_clk);
+        waited++;
+      end while ((vif.rx_lane[20*lane +: 20] & 20'hFF0FF) != 20'hD20FA && waited < 40);
+      check(waited < 40, $sformatf("no TRAIN word with count 15 on lane %0d within 40 lane cycles", lane));
+    endtask
+
+    // Time from a rising edge of the core clock to the next rising edge of the lane clock
+    task lane_edge_offset(output real offset_ps);
+      realtime core_edge;
+      @(posedge vif.core_clk);
+      core_edge = $realtime;
+      @(posedge vif.rx_clk);
+      offset_ps = ($realtime - core_edge) * 1000.0;
+    endtask
+
+    // Stop at a word with count 15 on a lane, with the lane clock's rising edges target_ps after
+    // the core clock's at a release lead cycles later. At 500 ppm the relation moves by 0.45 ps a
+    // cycle and comes round once per 2,000 cycles. The blocks follow the lane clock, so a block
+    // start sets the relation only in steps of about 7 ps, and one half period of the lane clock
+    // is shortened by the rest.
+    task wait_edge_window(int lane, int lead, real target_ps);
+      real drift_ps = core_period_ns * rx_ppm * 1.0e-3;
+      real approach_ps = target_ps + 64.0 * drift_ps;
+      real block_ps = 16.0 * drift_ps + 1.0;
+      real base_ppm = rx_ppm;
+      real offset_ps;
+      real predicted_ps;
+      int waited;
+      if (rx_ppm <= 0.0) begin
+        bench_error("a timed search round needs a fast lane clock");
+        return;
+      end
+      forever begin
+        lane_edge_offset(offset_ps);
+        if (offset_ps > approach_ps) begin
+          cycles(int'((offset_ps - approach_ps) / drift_ps));
+          continue;
+        end
+        find_block_start(lane, waited);
+        predicted_ps = offset_ps - drift_ps * (waited + lead);
+        if (predicted_ps >= target_ps && predicted_ps <= target_ps + block_ps)
+          break;
+        if (predicted_ps < target_ps)
+          cycles(int'((offset_ps + core_period_ns * 1000.0 - approach_ps) / drift_ps));
+      end
+
+      // Shorten the next half period, which ends before the next core edge
+      rx_ppm = base_ppm + (predicted_ps - target_ps) / (core_period_ns * 500.0) * 1.0e6;
+      @(vif.rx_clk);
+      rx_ppm = base_ppm;
     endtask
 
     task search_summary(string group);
@@ -3479,6 +3606,7 @@ package d2d_tests_pkg;
         "slow_credits": test_slow_credits();
         "recovery_timeout": test_recovery_timeout();
         "skew_search_phases": test_skew_search_phases();
+        "skew_search_edge": test_skew_search_edge();
         default: bench_error($sformatf("unknown test %s", test));
       endcase
     endtask

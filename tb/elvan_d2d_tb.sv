@@ -426,6 +426,7 @@ module elvan_d2d_tb;
       "recovery_timeout": watchdog_ns = 70000.0;
       "slow_credits": watchdog_ns = 15000.0;
       "skew_search_phases": watchdog_ns = 60000.0;
+      "skew_search_edge": watchdog_ns = 170000.0;
       default: watchdog_ns = 9000.0;
     endcase
     if ($value$plusargs("watchdog_ns=%f", watchdog_ns))
