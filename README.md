@@ -43,26 +43,16 @@ leaves it), a false train error when the lane search starts inside a block,
 the count of two unattributed errors in one cycle, and a SKIP flit between a
 re-arming AW flit and its first W beat.
 
-**Run `full_pass_7` (lane search mend).** The mend of commit `d78edaf`
-(declaration order in `5305149`, which gives a byte-identical synthesized
-netlist) changes the logic at the delivered depth, so the RTL freeze was
-reopened. `make final` took that RTL from an empty build folder with the flow
-of `17cc910` and the threshold-voltage stage of `f426c0e`: global route with
-no overflow (807,438 um), detailed route, and the ECO stage (186 hold
-buffers, 6 buffers, 6 resized, 385 nets rerouted in its second attempt after
-one DRT-1231) with 0 routing violations; the threshold-voltage stage swapped
-no cell. `make signoff-run SIGNOFF_ARGS=--record` and `make own-checks` were
-then run on it directly (`make signoff` would have rebuilt from synthesis,
-because the stage stamps follow the RTL's content). Result: `SIGNOFF OPEN
-elvan_d2d (not signed off): 27 passed; open: goals`, with setup +15.3 ps and
-hold +3.0 ps, and the IR goal at 19.828 mV against 19 mV as the one open
-item. Own checks: scan shift, four-state, utilization and SLVT share (0.31%)
-pass; core clock skew 101.1 ps against 80 ps and 5,753 trunk runs below M6
-fail and stay open rows. The run's `runs/signoff.csv` rows were not kept, and
-the table below and `runs/signoff.csv` still give `full_pass_6` (RTL
-`eae01db`); no run record or hand-off views of `full_pass_7` exist yet. CI
-(`.ci/run`, empty HOME) passed on a fresh clone of `5305149`: 11 passed,
-0 failed, in 47 minutes on a loaded machine.
+**Lane search (RTL of `be14793`).** The destriper now drops a held lane's
+word by its distance in words from a lane that has not shown its word,
+measured from the synchronized fill levels, instead of by a count of core
+cycles (Training in `doc/specification.rst`). The bench runs
+`skew_search_phases` and `skew_search_edge` pass at every depth from 7 to
+12; the earlier RTL missed 35 of 80 timed trainings at depth 12 with the lane
+clock 500 ppm fast. This RTL is not yet laid out: run `full_pass_8` takes it
+from an empty build folder, and until its figures land the table below gives
+`full_pass_6` (RTL `eae01db`). Run `full_pass_7` (RTL `d78edaf`, the hold
+limit in cycles) is recorded in `runs/12_seventh_full_pass.rst`.
 
 ## Targets and results
 
@@ -316,25 +306,28 @@ Rows that have not had three are marked "no".
   and a bench case shows that it saves the replays of a far node that goes up
   first.
 - A lane search judges skew modulo the 16-word TRAIN block, so a lane late
-  by 16 - k words cannot be told from one early by k words. With the hold
-  limit of `d78edaf`, a lane late by 16 - k words with k within the
-  tolerance lines up one block apart, without a train error, and recovery
-  then finds its CRC errors. At a depth of 12 that is a lane 9 words late or
-  more, and at a depth of 10, 11 words or more, as seen in a scratch copy of
-  the bench after a reset of both ends, which no committed run repeats.
-  Before the hold limit, 9 words at a depth of 12 gave a train error after
-  that reset; by reasoning they came up at the search phases at which a lane
-  7 words early came up, since both give the lanes the same words. The smoke
-  bench (`tests/smoke/run.sh`) shows that 8 words at a depth of 12 give a
-  train error.
-- The hold limit counts core cycles, one word each. By reasoning, with the
-  lane clock up to 500 ppm slow a lineup at exactly the tolerance can come a
-  cycle late once in about 2,000 words; the waiting lanes then discard their
-  words without a train error and line up on the next block. The
-  `skew_search_phases` run meets this only by chance in its +-500 ppm rounds.
-- `skew_search_phases` runs at depths 7 to 12 in `make bench-depths`, which
-  CI runs, and not in the sign-off bench, whose twelve runs and one extra run
-  are all taken; the sign-off bench builds at the delivered depth of 7.
+  by 16 - k words cannot be told from one early by k words. A lane late by
+  16 - k words with k within the tolerance lines up one block apart, without
+  a train error, and recovery then finds its CRC errors. At a depth of 12
+  that is a lane 9 words late or more, and at a depth of 10, 11 words or
+  more. This was seen in a scratch copy of the bench with the earlier hold
+  limit in cycles, which no committed run repeats; by reasoning the drop by
+  distance gives the same lineup. The smoke bench (`tests/smoke/run.sh`)
+  shows that 8 words at a depth of 12 give a train error.
+- The drop by distance assumes that every lane's synchronizer shows the same
+  write count in a cycle, as in simulation. If one lane's synchronizer
+  resolves a changing count a cycle later, a lineup at exactly the tolerance
+  can read one word beyond it; by reasoning the held lanes then drop their
+  words without a train error and line up on the next block.
+- `skew_search_edge` times its resets at four lane clock edge offsets (3, 6,
+  9 and 12 ps after the core clock's), at +500 ppm only, with one lane late
+  or early by the tolerance and no spread skews. To reach an offset it
+  shortens one half period of the lane clock by up to about 8 ps before
+  each reset, while the link is up.
+- `skew_search_phases` and `skew_search_edge` run at depths 7 to 12 in
+  `make bench-depths`, which CI runs, and not in the sign-off bench, whose
+  twelve runs and one extra run are all taken; the sign-off bench builds at
+  the delivered depth of 7.
 - The mutant figures above are for the default draw. A second draw
   (`--seed 2`) caught 21 of 30 and 16 of 20. The runs then gained a split
   TRAIN block, a link drop with write data held at `m_axi`, twelve writes
@@ -381,7 +374,7 @@ for `make model` only.
 | `make handoff` | the hand-off views in `build/handoff/` from the final database: GDS, abstract LEF, netlist, SPEF, the SDC of each mode and two Liberty models (late and early clock-to-output) at the slow, typical and fast corners. The abstract blocks M6 and M7 in stripes that leave every reserved track open, and the target reads them back to check this (`make handoff-bad-case` widens one stripe over a track, and the check must fail) |
 | `make scan-sim` | scan shift simulation through all 16 chains (`SCAN_NETLIST=` a netlist or database) |
 | `make bench` | `signoff run signoff/elvan_d2d.toml --only lock,design,bench` |
-| `make bench-depths` | the bench's `skew_search_phases` run built at each deskew depth from 7 to 12 (`PATCHED=` an RTL file in place of its original; `make bench-depths-bad-case` must fail on the destriper without the hold limit) |
+| `make bench-depths` | the bench's `skew_search_phases` and `skew_search_edge` runs built at each deskew depth from 7 to 12 (`PATCHED=` an RTL file in place of its original). `make bench-depths-bad-case` must fail on the destriper without a hold limit, and `make bench-depths-edge-bad-case` on the one whose hold limit counts cycles |
 | `make model` | the three Murphi models (about 12 minutes) |
 | `make four-state` | four-state reset check in Icarus |
 | `tests/smoke/run.sh` | two blocks back to back |
