@@ -343,15 +343,19 @@ Rows that have not had three are marked "no".
   the reset synchroniser's latency makes it fail on a correct design. The
   RTL of `eae01db` changes both draws. Two survivors of the new draws got
   checks (the burst lock and SKIP order at the transmit pins, and writes
-  from a far node that goes up first), and the draws now catch 30 of 30 and
-  20 of 20 (default) and 27 of 30 and 20 of 20 (`--seed 2`). None of the
-  three survivors of the second draw changes what a port shows in a run.
+  from a far node that goes up first), and the draws caught 30 of 30 and
+  20 of 20 (default) and 27 of 30 and 20 of 20 (`--seed 2`). The RTL of
+  `be14793` changes the default draw, which now catches 29 of 30 and 20 of
+  20; the `--seed 2` draw still catches 27 of 30 and 20 of 20 with the same
+  three survivors. None of the survivors below changes what a port shows in
+  a run of the sign-off bench, which is built at the delivered depth of 7.
 
-| Survivor (`--seed 2`) | Why no run catches it |
+| Survivor | Why no run of the sign-off bench catches it |
 |---|---|
-| `input_buffer` count of the AW buffer, `!pop` stuck at 1 | A push and a pop meet only while the port answers with SLVERR. The extra count lasts one cycle, its entry is popped unread, and `awready` keeps the same pattern. |
-| Bit 0 of the link-down counter's increment stuck at 1 in its sum | The counter adds only when the increment is not zero, and the link-down increment is 0 or 1, so the sum is the same whenever it is used. |
-| `parity_error` compared against slot kind 3, which never occurs | The replay parity check is lost, and only a corrupted replay macro word could show it. The bench must not reach inside the design (the mutant and gate-level runs build it from a flat netlist), and the memories start at all zeros or all ones, both of even parity over 34 bits. |
+| `unshown[8]` inverted in `lag_seen` of `lane_destriper` (default draw) | Spare lane 8 is then never counted as unshown, and always counted once shown. At depth 7 the wait limit comes one word after the drop that the mutant loses and discards the same words, and a shown lane's fill never lets a held lane drop below the wait limit, so by reasoning the ports see the same training. `make bench-depths` catches it at depth 12, where the drop must come one word before the wait limit: `skew_search_phases` misses 1 of 112 and `skew_search_edge` 1 of 80 (lane 8 early by 7 words), and both pass at depth 7. |
+| `input_buffer` count of the AW buffer, `!pop` stuck at 1 (`--seed 2`) | A push and a pop meet only while the port answers with SLVERR. The extra count lasts one cycle, its entry is popped unread, and `awready` keeps the same pattern. |
+| Bit 0 of the link-down counter's increment stuck at 1 in its sum (`--seed 2`) | The counter adds only when the increment is not zero, and the link-down increment is 0 or 1, so the sum is the same whenever it is used. |
+| `parity_error` compared against slot kind 3, which never occurs (`--seed 2`) | The replay parity check is lost, and only a corrupted replay macro word could show it. The bench must not reach inside the design (the mutant and gate-level runs build it from a flat netlist), and the memories start at all zeros or all ones, both of even parity over 34 bits. |
 
 ## Using the repository
 
