@@ -191,9 +191,9 @@ Closed:
   keep their reserved tracks on the kit's grid, and the two-sided Liberty
   models agree with the block at every port and corner.
 - CI (`.ci/run`, which calls `make ci`) passes in a fresh clone of commit
-  `95f1c41` with an empty `HOME`, in 20.8 minutes beside the hand-off build
-  (9 passed, 0 failed); later commits change documents and run records
-  only.
+  `f74b08b` with an empty `HOME`, in 46 minutes (12 passed, 0 failed), beside
+  the first stages of `full_pass_8`; later commits change documents and run
+  records only.
 
 Open (each listed in `signoff/pending`):
 - The IR goal of 19 mV: 19.9 mV on VSS at a reorder window macro. Grids A,
