@@ -49,10 +49,17 @@ measured from the synchronized fill levels, instead of by a count of core
 cycles (Training in `doc/specification.rst`). The bench runs
 `skew_search_phases` and `skew_search_edge` pass at every depth from 7 to
 12; the earlier RTL missed 35 of 80 timed trainings at depth 12 with the lane
-clock 500 ppm fast. This RTL is not yet laid out: run `full_pass_8` takes it
-from an empty build folder, and until its figures land the table below gives
-`full_pass_6` (RTL `eae01db`). Run `full_pass_7` (RTL `d78edaf`, the hold
-limit in cycles) is recorded in `runs/12_seventh_full_pass.rst`.
+clock 500 ppm fast. This RTL is not yet signed off or handed off. Run
+`full_pass_8` (`runs/13_eighth_full_pass.rst`) took it from an empty build
+folder through detailed routing (0 violations after seven iterations, 207
+minutes) and the ECO stage's repair (slow setup -12.3 to +12.9 ps, fast hold
+-1.9 to +5.0 ps, before its reroute); the reroute, the final database,
+sign-off, the layout picture and the hand-off views of this run are not yet
+done. Until they land, the table below gives `full_pass_6` (RTL `eae01db`)
+except where it names `be14793`, and the release views of `v1.3` are the
+RTL before both lane search mends. Run `full_pass_7` (RTL `d78edaf`, the
+hold limit in cycles) is recorded in `runs/12_seventh_full_pass.rst`; its
+build folder was not kept.
 
 ## Targets and results
 
@@ -78,8 +85,8 @@ checks unless marked.
 | W credit loop | 43 cycles, below 48 credits | 42 cycles | bench run `workload` |
 | NAK recovery | 16 cycles | 9 | bench run `crc_errors` |
 | Restart turnaround | under 24 cycles, so that a round trip stays under the 48 cycles of three clear blocks | 9 to 11 cycles (50 restarts) | bench run `resets` |
-| Coverage | 90% of lines and branches | 99.86% of lines (1,438 of 1,440) and 99.85% of branches (666 of 667) with the thirteenth run, one exclusion; 99.7% of both by the twelve runs of the design's own bench alone. Not covered: the saturation of a 32-bit counter at 0xFFFF_FFFF | `signoff` coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 (default draw); 27 of 30, 20 of 20 (`--seed 2`) | `signoff` mutants (the `--seed 2` draw on commit `3776219`) |
+| Coverage | 90% of lines and branches | 99.66% of lines (1,443 of 1,448) and 99.70% of branches (665 of 667) with the thirteenth run, one exclusion; 99.5% and 99.6% by the twelve runs of the design's own bench alone (RTL `be14793`). Not covered: the failing skew check after a lineup, and the saturation of a 32-bit counter at 0xFFFF_FFFF | `signoff` coverage (`--only`, RTL `be14793`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (default draw); 27 of 30, 20 of 20 (`--seed 2`) | `signoff` mutants (`--only`, RTL `be14793`) |
 | Static IR drop | 3% of 0.7 V per rail; goal 19 mV | VDD 16.2 mV (2.31%), VSS 19.9 mV (2.84%); goal open | `signoff` ir, goals |
 | Power | reported | 91.5 mW on the bench workload at TT | `signoff` power |
 | Detailed routing | no violation | 0 violations, 0 shorts (the ECO stage's reroute too) | `signoff` routing |
@@ -319,6 +326,14 @@ Rows that have not had three are marked "no".
   resolves a changing count a cycle later, a lineup at exactly the tolerance
   can read one word beyond it; by reasoning the held lanes then drop their
   words without a train error and line up on the next block.
+- At the delivered depth of 7 the skew check after a lineup no longer fails
+  in any run of the sign-off bench (`rtl/lane_destriper.sv` lines 367 to 369
+  are uncovered). By reasoning it cannot fail there for a steady skew: a
+  lineup beyond the tolerance is dropped while a lane has not shown its word,
+  and once every lane has, the wait limit (the tolerance + 2 words) comes
+  before the next block. Such skews give their train error through the wait
+  limit instead. At larger depths the check still fails, as the smoke bench
+  shows for 8 words at a depth of 12.
 - `skew_search_edge` times its resets at four lane clock edge offsets (3, 6,
   9 and 12 ps after the core clock's), at +500 ppm only, with one lane late
   or early by the tolerance and no spread skews. To reach an offset it
