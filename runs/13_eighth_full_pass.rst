@@ -77,8 +77,12 @@ ECO stage repair                       186 HB, 6 BUF, 6      170 HB, 9 BUF, 24
 Not done or not checked
 -----------------------
 
-- When this record was written, the ECO stage's reroute of the changed nets
-  was still running, so the threshold-voltage stage, the final database, the
+- The ECO stage's reroute of its 361 changed nets stopped in its first
+  attempt with ``DRT-1231`` on ``u_master_port.beats_passed[7]$_DFF_P_/SE``
+  after 15 minutes, and its second attempt printed ``DRT-1231`` on
+  ``u_master_port.u_aw_queue.g_entry[4].value[5]$_DFF_P_/SE`` 31 minutes in,
+  with 626 violations at 90% of its first iteration. When this record was
+  written the stage was still running, so the threshold-voltage stage, the final database, the
   sign-off run with ``--record``, the own checks, the layout picture and the
   hand-off views of this pass do not exist yet. The README's table still
   gives ``full_pass_6``. The build folder keeps every finished stage, and
