@@ -50,7 +50,7 @@ PLACE_INPUTS := $(STAMPS)/floorplan flow/config.mk flow/rules.tcl flow/before_gl
 
 .PHONY: all synth outline floorplan global-place place ci-place ci-checks check-floorplan check-floorplan-bad-case \
 	place-report picture cts global-route route eco eco-vt final model bench bench-depths bench-depths-bad-case \
-	bench-depths-edge-bad-case clean-flow floorplan-run
+	bench-depths-edge-bad-case bench-read-successor-bad-case bench-majority-bad-case clean-flow floorplan-run
 
 all: place
 
@@ -330,6 +330,29 @@ bench-depths-edge-bad-case:
 	elif ! grep -q "timed searches within the skew tolerance missed" \
 		build/bench_depths_edge_bad/run_d12_skew_search_edge.log; then \
 		echo "bad case failed without a missed search"; exit 1; \
+	else echo "bad case failed as it must"; fi
+
+# The link failure run must fail on the slave port whose read lists promote every entry but the true successor
+READ_SUCCESSOR_BAD_OUT ?= build/bench_read_successor_bad
+bench-read-successor-bad-case:
+	@if BENCH_DEPTHS=7 BENCH_DEPTHS_TESTS=link_failure BENCH_DEPTHS_OUT=$(READ_SUCCESSOR_BAD_OUT) \
+		scripts/bench_depths.sh tests/cases/read_successor/axi_slave_port.sv; then \
+		echo "bad case passed: the link failure run missed reads that cleanup lost or cut short"; exit 1; \
+	elif ! grep -q "SLVERR read beats after [0-9]* of 40 beats were returned" \
+		$(READ_SUCCESSOR_BAD_OUT)/run_d7_link_failure.log; then \
+		echo "bad case failed without a wrong count of SLVERR beats"; exit 1; \
+	else echo "bad case failed as it must"; fi
+
+# The skew run must fail on the checker whose pattern majority ignores the third lane median, on SKIP flits with
+# two lanes of the first group cleared
+MAJORITY_BAD_OUT ?= build/bench_majority_bad
+bench-majority-bad-case:
+	@if BENCH_DEPTHS=7 BENCH_DEPTHS_TESTS=skew_offset BENCH_DEPTHS_OUT=$(MAJORITY_BAD_OUT) \
+		scripts/bench_depths.sh tests/cases/majority/flit_checker.sv; then \
+		echo "bad case passed: the skew run missed SKIP flits with two spoiled lanes counted as CRC errors"; exit 1; \
+	elif ! grep -q "two spoiled lanes: 0 and 1 cleared, 0 and 2 cleared, 1 and 2 cleared\$$" \
+		$(MAJORITY_BAD_OUT)/run_d7_skew_offset.log; then \
+		echo "bad case failed without CRC errors on exactly the pairs of lanes 0 to 2"; exit 1; \
 	else echo "bad case failed as it must"; fi
 
 clean-flow:

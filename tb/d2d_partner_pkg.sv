@@ -571,7 +571,7 @@ package d2d_partner_pkg;
       if (spoil_skip_flits > 0) begin
         for (int p = 0; p < 9; p++)
           if (spoil_skip_lanes[p])
-            word[20*p +: 20] ^= 20'h80100;
+            word[20*p +: 20] ^= spoil_skip_bits;
         spoil_skip_flits--;
       end
     endfunction

@@ -211,6 +211,7 @@ package d2d_tb_pkg;
   bit  partner_corrupt_fixed = 0;
   int  spoil_skip_flits = 0;
   bit [8:0] spoil_skip_lanes = '0;
+  bit [19:0] spoil_skip_bits = 20'h80100;
   int  garbage_after_replay = 0;
   bit  partner_rogue = 0;
   bit  partner_interleave = 0;

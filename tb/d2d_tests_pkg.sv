@@ -1042,6 +1042,8 @@ package d2d_tests_pkg;
         spoil_skip_flits = 4;
         cycles(2100);
         check(spoil_skip_flits == 0, "the partner sent fewer than four SKIP flits to spoil");
+        if (late == 4)
+          skip_lane_pairs();
         counters_expect(0, 0, 0, 0, 0, "with one late lane");
         reg_expect(REG_STATUS, 32'h100, 0, "STATUS train error with one late lane");
       end
@@ -1586,6 +1588,49 @@ package d2d_tests_pkg;
       reg_expect(REG_STATUS, 32'h100, 0, "STATUS train error with the spare lane stuck");
       reg_expect(REG_IRQ_STATUS, 32'h8, 0, "IRQ_STATUS train error with the spare lane stuck");
       rx_stuck_lane = -1;
+    endtask
+
+    // Spoil every pair of lanes in SKIP flits that reach the checker, once clearing bits that the
+    // SKIP word sets and once setting bits that it clears. Seven lanes still carry the word, so
+    // each one is a pattern flit and must leave the error counters alone.
+    task skip_lane_pairs();
+      string     missed = "";
+      int        interval_before = partner_skip_interval;
+      int        recover_before = tx_recover_flits;
+      int        spoiled = 0;
+      int        crc_before;
+      int        crc_after;
+      bit [19:0] ways[2] = '{20'h41008, 20'h80100};
+      string     way_names[2] = '{"cleared", "set"};
+      note("SKIP flits with every pair of lanes spoiled, set bits cleared and clear bits set");
+      partner_skip_interval = 24;
+      reg_value(REG_CRC_ERRORS, crc_before);
+
+      // Send one spoiled SKIP flit for each pair and way, and read the count after each
+      for (int first = 0; first < 8; first++)
+        for (int second = first + 1; second < 9; second++)
+          for (int way = 0; way < 2; way++) begin
+            spoil_skip_lanes = (9'd1 << first) | (9'd1 << second);
+            spoil_skip_bits = ways[way];
+            spoil_skip_flits = 1;
+            `WAIT_UNTIL(spoil_skip_flits == 0, 200, "a SKIP flit to spoil")
+            cycles(16);
+            reg_value(REG_CRC_ERRORS, crc_after);
+            if (crc_after != crc_before) begin
+              string pair = $sformatf(" %0d and %0d %s", first, second, way_names[way]);
+              if (missed != "")
+                missed = {missed, ","};
+              missed = {missed, pair};
+            end
+            crc_before = crc_after;
+            spoiled++;
+          end
+      spoil_skip_bits = 20'h80100;
+      partner_skip_interval = interval_before;
+      note($sformatf("%0d spoiled SKIP flits sent", spoiled));
+      check(missed == "", $sformatf("CRC_ERROR_COUNT rose on SKIP flits with two spoiled lanes:%s", missed));
+      check(tx_recover_flits == recover_before, "the DUT entered recovery on SKIP flits with two spoiled lanes");
+      counters_expect(0, 0, 0, 0, 0, "after SKIP flits with two spoiled lanes");
     endtask
 
     // Hold the DUT in DOWN for 12,000 cycles with the lane clock 500 ppm fast. The partner
@@ -2271,6 +2316,7 @@ package d2d_tests_pkg;
       two_failing_lanes(0);
       split_train_block();
       cleanup_with_write_data_held();
+      cleanup_with_read_lists();
     endtask
 
     // A TRAIN block without the link-up bit that flits split in two is no partner restart
@@ -2378,6 +2424,71 @@ package d2d_tests_pkg;
       cycles(300);
       background_on = 0;
       wait_idle(6000, "traffic after cleanup with write data held");
+    endtask
+
+    // Take the link down while three IDs each have three or more reads of different lengths
+    // open, cut after a given number of returned beats. The reads before the cut are complete,
+    // the one at the cut is partly answered, and the slave port must finish it and every later
+    // read of each ID with SLVERR beats up to its full length, in order.
+    task cleanup_with_read_lists();
+      bit [7:0] ids[12] = '{8'd40, 8'd41, 8'd40, 8'd42, 8'd40, 8'd41, 8'd40, 8'd42, 8'd41, 8'd42, 8'd40, 8'd41};
+      int       beats[12] = '{3, 1, 6, 4, 2, 5, 4, 2, 3, 7, 1, 2};
+      int       cuts[5] = '{5, 13, 24, 31, 18};
+      int       total = 0;
+      foreach (beats[i])
+        total += beats[i];
+
+      for (int round = 0; round < 5; round++) begin
+        int downs_before = partner_link_downs;
+        int sent_before;
+        int accepted_before;
+        int sent;
+        wait_idle(6000, "traffic before the read lists");
+        s_slverr_beats = 0;
+        sent_before = partner_r_beats_sent;
+        accepted_before = s_reads_accepted;
+
+        // Interleave two IDs beat by beat in the last round, so that two reads are partly answered
+        partner_interleave = round == 4;
+        if (partner_interleave)
+          note($sformatf("twelve reads of IDs 40 to 42 with two IDs interleaved, the link taken down after %0d of %0d beats",
+                         cuts[round], total));
+        else
+          note($sformatf("twelve reads of IDs 40 to 42, the link taken down after %0d of %0d beats", cuts[round], total));
+
+        // Queue the reads in list order
+        for (int i = 0; i < 12; i++) begin
+          addr_entry_t e;
+          e.tag = new_tag();
+          e.a = make_addr(ids[i], 48'h0018_0000_0000 + 48'(round) * 48'h1_0000 + 48'(i) * 48'h100, beats[i], 3'd4);
+          e.a.burst = 2'd1;
+          s_cmd_ar.push_back(e);
+        end
+
+        // Stop the partner's read data at the cut
+        `WAIT_UNTIL(partner_r_beats_sent - sent_before >= cuts[round], 2000, "the read beats before the cut")
+        partner_hold_reads = 1;
+        cycles(40);
+        sent = partner_r_beats_sent - sent_before;
+        check(s_reads_accepted - accepted_before == 12,
+              $sformatf("%0d of 12 reads taken at s_axi before the cut", s_reads_accepted - accepted_before));
+
+        // Take the link down and count the beats of cleanup
+        s_err_window = 1;
+        reg_write(REG_CTRL, 0);
+        `WAIT_UNTIL(!vif.sb_link_up, 1000, "link down after link_enable was cleared")
+        `WAIT_UNTIL(partner_link_downs > downs_before, 1000, "partner link down after link_enable was cleared")
+        partner_hold_reads = 0;
+        `WAIT_UNTIL(local_idle(), 1000, "every read answered after the link went down")
+        note($sformatf("%0d beats returned before the cut, %0d SLVERR beats after it", sent, s_slverr_beats));
+        check(s_slverr_beats == total - sent,
+              $sformatf("%0d SLVERR read beats after %0d of %0d beats were returned, expected %0d", s_slverr_beats,
+                        sent, total, total - sent));
+        reg_write(REG_CTRL, 1);
+        wait_link_up(4000, "after the link went down with read lists open");
+        s_err_window = 0;
+        partner_interleave = 0;
+      end
     endtask
 
     // Two lanes stuck at opposite values on an idle link. Both fail in the one TRAIN run of the

@@ -392,7 +392,7 @@ for `make model` only.
 | `make handoff-checks` | the checks of the hand-off views, each with its bad case |
 | `make handoff` | the hand-off views in `build/handoff/` from the final database: GDS, abstract LEF, netlist, SPEF, the SDC of each mode and two Liberty models (late and early clock-to-output) at the slow, typical and fast corners. The abstract blocks M6 and M7 in stripes that leave every reserved track open, and the target reads them back to check this (`make handoff-bad-case` widens one stripe over a track, and the check must fail) |
 | `make scan-sim` | scan shift simulation through all 16 chains (`SCAN_NETLIST=` a netlist or database) |
-| `make bench` | `signoff run signoff/elvan_d2d.toml --only lock,design,bench` |
+| `make bench` | `signoff run signoff/elvan_d2d.toml --only lock,design,bench`. `make bench-read-successor-bad-case` must fail the `link_failure` run on a slave port whose read lists promote the wrong entries (`tests/cases/read_successor/`), and `make bench-majority-bad-case` the `skew_offset` run on a checker whose pattern majority leaves out one lane median (`tests/cases/majority/`) |
 | `make bench-depths` | the bench's `skew_search_phases` and `skew_search_edge` runs built at each deskew depth from 7 to 12 (`PATCHED=` an RTL file in place of its original). `make bench-depths-bad-case` must fail on the destriper without a hold limit, and `make bench-depths-edge-bad-case` on the one whose hold limit counts cycles |
 | `make model` | the three Murphi models (about 12 minutes) |
 | `make four-state` | four-state reset check in Icarus |
