@@ -117,7 +117,7 @@ picture:
 		RUN_LOG_NAME_STEM=3_7_boxes
 	$(PYTHON_EXE) flow/picture.py $(WORK_HOME)/3_place_boxes.txt runs/placement.png
 
-CTS_INPUTS := $(STAMPS)/place flow/cts.tcl flow/clone_gates.tcl flow/balance_clocks.tcl flow/scan_reorder.tcl flow/rules.tcl flow/back_end.mk $(SDC_INPUTS)
+CTS_INPUTS := $(STAMPS)/place flow/cts.tcl flow/clone_gates.tcl flow/balance_clocks.tcl flow/port_registers.tcl flow/scan_reorder.tcl flow/rules.tcl flow/back_end.mk $(SDC_INPUTS)
 ROUTE_INPUTS := $(STAMPS)/cts flow/before_global_route.tcl flow/macro_pin_edges.tcl flow/after_global_route.tcl flow/rules.tcl flow/back_end.mk
 # The timing ECO on the routed database runs by default; ECO=0 takes the routed database as it is. On
 # full_pass_5 its reroute of 232 changed nets reached 0 violations in its third attempt (89 minutes in all).

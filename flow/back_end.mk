@@ -16,6 +16,12 @@ export GATE_CLONE_SPAN_UM = 50
 export CTS_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CTS_MATCH_STEP_PS = 10
 export CTS_BALANCE_STEPS_PS = 27
+# Leaf nets are split above 42 ps of register pin slew at the slow corner, against sign-off's 60 ps at
+# the typical one, and port registers more than 20 ps before their clock's mean are delayed, against
+# sign-off's 45 ps (5% of the period). The slew estimate ran 25% short of the routed layout, and the
+# arrival estimate within about 10 ps of it
+export CTS_LEAF_SLEW_PS = 42
+export CTS_PORT_MARGIN_PS = 20
 export FLOW_SDC         = $(PROJECT_ROOT)/constraints/flow.sdc
 
 # Global route: trunks on M6 and M7, repair at global route

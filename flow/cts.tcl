@@ -98,8 +98,30 @@ source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Split the leaf nets whose register pins come near the clock slew limit. Leaf wires are routed on
+# M2 and M3, and one routed leaf read 67.8 ps at the typical corner where the M5 estimate gave 54 ps
+# at the slow one.
+source $::env(PROJECT_ROOT)/flow/port_registers.tcl
+::leaves::repair $::env(CTS_LEAF_SLEW_PS)
+detailed_placement
+estimate_parasitics -placement
+
 # Even out the gated branches
 source $::env(PROJECT_ROOT)/flow/balance_clocks.tcl
+
+# Delay the port registers that end early. Balancing delays whole branches up to the latest register,
+# and a branch that stays early can hold port registers 60 ps before their clock's mean.
+set port_registers [::leaves::port_registers]
+::leaves::report_ports $port_registers
+foreach pass {1 2} {
+  ::leaves::align_ports $port_registers $::env(CTS_PORT_MARGIN_PS) [lindex $::env(CTS_BALANCE_STEPS_PS) end]
+  detailed_placement
+  estimate_parasitics -placement
+  ::leaves::report_ports $port_registers
+}
+::leaves::repair $::env(CTS_LEAF_SLEW_PS)
+detailed_placement
+estimate_parasitics -placement
 
 # Delay cfg_clk at its root until its mean register arrival matches core_clk's, so that the
 # synchronous paths between the two see no more skew than either tree has inside
