@@ -49,17 +49,25 @@ measured from the synchronized fill levels, instead of by a count of core
 cycles (Training in `doc/specification.rst`). The bench runs
 `skew_search_phases` and `skew_search_edge` pass at every depth from 7 to
 12; the earlier RTL missed 35 of 80 timed trainings at depth 12 with the lane
-clock 500 ppm fast. This RTL is not yet signed off or handed off. Run
-`full_pass_8` (`runs/13_eighth_full_pass.rst`) took it from an empty build
-folder through detailed routing (0 violations after seven iterations, 207
-minutes) and the ECO stage's repair (slow setup -12.3 to +12.9 ps, fast hold
--1.9 to +5.0 ps, before its reroute); the reroute, the final database,
-sign-off, the layout picture and the hand-off views of this run are not yet
-done. Until they land, the table below gives `full_pass_6` (RTL `eae01db`)
-except where it names `be14793`, and the release views of `v1.3` are the
-RTL before both lane search mends. Run `full_pass_7` (RTL `d78edaf`, the
-hold limit in cycles) is recorded in `runs/12_seventh_full_pass.rst`; its
-build folder was not kept.
+clock 500 ppm fast. This RTL is not yet signed off or handed off. A `make signoff` of commit
+`d2cb2d9` from a clean checkout failed four items that `signoff/pending`
+does not list: port register skew at SS (a master port register 59.2 ps
+before `core_clk`'s mean, against 45.45 ps, 127 of 2,352 port registers
+over), clock pin slew at TT in both modes (67.8 ps against 60 ps, 4 pins of
+one W queue leaf) and the record's excepted endpoints (2,132 against the
+2,024 recorded from `full_pass_6`). The tree stage of commit `4aad68c`
+splits the leaves that come near the slew limit and delays early port
+registers towards their clock's mean. The 108 new excepted endpoints are
+the lane search's 27 new registers (`held` and `step_last`), whose inputs
+lie behind the deskew FIFO words and so fall under those words' bound; the
+record is renewed by the run that signs this RTL off. Run `full_pass_9`
+(`runs/14_ninth_full_pass.rst`) takes it from an empty build folder with the
+new tree stage, and is under way. Until it lands, the table below gives
+`full_pass_6` (RTL `eae01db`) except where it names a later commit, and the
+release views of `v1.3` are the RTL before both lane search mends. Runs
+`full_pass_7` (RTL `d78edaf`) and `full_pass_8` (RTL `be14793`, the flow
+before `4aad68c`) are recorded in `runs/12_seventh_full_pass.rst` and
+`runs/13_eighth_full_pass.rst`; their build folders were not kept.
 
 ## Targets and results
 
@@ -85,8 +93,8 @@ checks unless marked.
 | W credit loop | 43 cycles, below 48 credits | 42 cycles | bench run `workload` |
 | NAK recovery | 16 cycles | 9 | bench run `crc_errors` |
 | Restart turnaround | under 24 cycles, so that a round trip stays under the 48 cycles of three clear blocks | 9 to 11 cycles (50 restarts) | bench run `resets` |
-| Coverage | 90% of lines and branches | 99.66% of lines (1,443 of 1,448) and 99.70% of branches (665 of 667) with the thirteenth run, one exclusion; 99.5% and 99.6% by the twelve runs of the design's own bench alone (RTL `be14793`). Not covered: the failing skew check after a lineup, and the saturation of a 32-bit counter at 0xFFFF_FFFF | `signoff` coverage (`--only`, RTL `be14793`) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (default draw); 27 of 30, 20 of 20 (`--seed 2`) | `signoff` mutants (`--only`, RTL `be14793`) |
+| Coverage | 90% of lines and branches | 99.86% of lines (1,446 of 1,448) and 99.85% of branches (666 of 667) with the thirteenth run, one exclusion; 99.7% of each by the twelve runs of the design's own bench alone. Not covered: the saturation of a 32-bit counter at 0xFFFF_FFFF | `signoff` coverage (`--only`, commit `ae6ba98`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (default draw, commit `ae6ba98`); 27 of 30, 20 of 20 (`--seed 2`, RTL `be14793`) | `signoff` mutants (`--only`) |
 | Static IR drop | 3% of 0.7 V per rail; goal 19 mV | VDD 16.2 mV (2.31%), VSS 19.9 mV (2.84%); goal open | `signoff` ir, goals |
 | Power | reported | 91.5 mW on the bench workload at TT | `signoff` power |
 | Detailed routing | no violation | 0 violations, 0 shorts (the ECO stage's reroute too) | `signoff` routing |
@@ -172,9 +180,10 @@ Closed:
   training mends of `decf341` to `eae01db`.
 - The testbench (twelve runs and one extra run), with the partner model's PB
   refresh, SKIP flits in its own pattern streams, a second failing lane, and
-  restarts of either end at every training count; coverage 99.86% of lines
-  and 99.85% of branches, mutants 30 of 30 and 20 of 20 on the default draw;
-  the four-state check.
+  restarts of either end at every training count, cleanup with three IDs'
+  read lists open and SKIP flits with every pair of lanes spoiled; coverage
+  99.86% of lines and 99.85% of branches, mutants 29 of 30 and 20 of 20 on
+  the default draw (commit `ae6ba98`); the four-state check.
 - A fixed outline of 217.120 x 136.480 um that puts the reserved tracks of
   copies in R0, MX, MY and R180 on one grid (`make handoff-copies` passes).
 - A routed database and GDS of the full block from `make signoff` on an
@@ -326,14 +335,18 @@ Rows that have not had three are marked "no".
   resolves a changing count a cycle later, a lineup at exactly the tolerance
   can read one word beyond it; by reasoning the held lanes then drop their
   words without a train error and line up on the next block.
-- At the delivered depth of 7 the skew check after a lineup no longer fails
-  in any run of the sign-off bench (`rtl/lane_destriper.sv` lines 367 to 369
-  are uncovered). By reasoning it cannot fail there for a steady skew: a
-  lineup beyond the tolerance is dropped while a lane has not shown its word,
-  and once every lane has, the wait limit (the tolerance + 2 words) comes
-  before the next block. Such skews give their train error through the wait
-  limit instead. At larger depths the check still fails, as the smoke bench
-  shows for 8 words at a depth of 12.
+- At the delivered depth of 7 the skew check after a lineup fails only in
+  `skew_offset`, whose lane clock is 500 ppm slow, in searches with a lane
+  one word beyond the tolerance, where the run expects the train error (five
+  times in a build with a message on that branch, commit `ae6ba98`). By
+  reasoning it cannot fail there for a steady skew inside the tolerance: a
+  lineup beyond it is dropped while a lane has not shown its word, and once
+  every lane has, the wait limit (the tolerance + 2 words) comes before the
+  next block.
+- SKIP flits reach the checker only while the deskew FIFOs run at their set
+  point, which the bench holds with the lane clock 500 ppm slow and one lane
+  late, so `skew_offset` sends its SKIP flits with two spoiled lanes in that
+  setting alone.
 - `skew_search_edge` times its resets at four lane clock edge offsets (3, 6,
   9 and 12 ps after the core clock's), at +500 ppm only, with one lane late
   or early by the tolerance and no spread skews. To reach an offset it
