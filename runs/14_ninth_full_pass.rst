@@ -66,6 +66,40 @@ sign-off's report. The record is renewed with ``--record`` by this pass.
 Figures of the pass so far
 --------------------------
 
+Detailed routing reached 0 violations after seven iterations in 189 minutes
+(the first three took about 43, 55 and 48 minutes), with 656,151 um of wire.
+The ECO stage's log on the routed database::
+
+  eco: before slow: setup WNS -19.2 TNS -157.1, hold WNS 8.3 TNS 0.0, 0 slew, 0 capacitance, 0 fanout violations (3.1 min)
+  eco: before fast: setup WNS 172.9 TNS 0.0, hold WNS -5.3 TNS -16.3, 0 slew, 0 capacitance, 0 fanout violations (3.1 min)
+  eco: repaired slow: setup WNS 10.2 TNS 0.0, hold WNS 10.5 TNS 0.0, 0 slew, 0 capacitance, 0 fanout violations (5.1 min)
+  eco: repaired fast: setup WNS 180.1 TNS 0.0, hold WNS 5.0 TNS 0.0, 0 slew, 0 capacitance, 0 fanout violations (5.1 min)
+  eco: cells added HB 179 BUF 15, 41 resized, 0 removed, 196 moved or changed in shape
+  eco: DRT-1231 on u_master_port.beats_passed\[7\]$_DFF_P_/SE, wires of net10481 taken off
+  eco: detailed route, attempt 2 of 5 (16.1 min)
+
+Before the ECO stage, the routed database (``5_3_fillcell.odb``) was read
+once more in a scratch OpenROAD session: extracted with the kit's rules,
+the SPEF read into the slow and the fast corner, clocks propagated, and the
+same port register set as the tree stage. This is the project's own reading,
+not sign-off's, and it has no typical corner:
+
+=========================================  ====================
+Figure (routed, extracted, before ECO)     ``full_pass_9``
+=========================================  ====================
+core_clk mean register arrival, SS         420.0 ps
+core_clk port registers about the mean     -23.5 to +16.4 ps
+core_clk register arrivals, SS             360.4 to 448.5 ps
+worst register clock pin slew, SS          57.0 ps (a replay
+                                           buffer ``pending_word``
+                                           leaf)
+register clock pins over 45 ps, SS         8
+=========================================  ====================
+
+So before the ECO stage no port register lies more than 45.45 ps from the
+mean at SS, and no clock pin reaches 60 ps even at SS, whose slews exceed
+the typical corner's. The ECO stage reroutes signal nets only.
+
 =====================================  ====================  ====================
 Figure                                 ``full_pass_8``       ``full_pass_9``
 =====================================  ====================  ====================
@@ -76,11 +110,22 @@ tree stage, port registers (estimate)  -68 to +19 ps         -20.7 to +14.3 ps
 tree stage, worst register pin slew    57.1 ps               42 ps (slow)
 global route: overflow, wirelength     0, 819,860 um         0, 819,740 um
 global route: setup, hold              +0.48 ps, +4.4 ps     +0.53 ps, +5.0 ps
+detailed route: violations, time       0 (7 iter.), 207 min  0 (7 iter.), 189 min
+ECO stage repair                       170 HB, 9 BUF, 24     179 HB, 15 BUF, 41
+                                       resized               resized
 =====================================  ====================  ====================
 
 Not done or not checked
 -----------------------
 
-- Detailed routing, the ECO stages, the final database, sign-off, the own
-  checks, the layout picture and the hand-off views were still to come when
-  this record was written.
+- The ECO stage's reroute of its 399 changed nets stopped in its first
+  attempt with ``DRT-1231`` on ``u_master_port.beats_passed[7]$_DFF_P_/SE``
+  after 10 minutes, as in ``full_pass_8``, and its second attempt was running
+  when this record was written. The threshold-voltage stage, the final
+  database, the sign-off run with ``--record``, the own checks, the layout
+  picture and the hand-off views of this pass do not exist yet, so whether
+  the port skew, clock pin slew and record items pass at sign-off is not
+  known. The build folder keeps every finished stage, and ``make signoff
+  SIGNOFF_ARGS=--record`` continues from the routed database.
+- The scratch reading above has no typical corner and uses the project's
+  port register set, which is wider than sign-off's.

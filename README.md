@@ -61,8 +61,13 @@ registers towards their clock's mean. The 108 new excepted endpoints are
 the lane search's 27 new registers (`held` and `step_last`), whose inputs
 lie behind the deskew FIFO words and so fall under those words' bound; the
 record is renewed by the run that signs this RTL off. Run `full_pass_9`
-(`runs/14_ninth_full_pass.rst`) takes it from an empty build folder with the
-new tree stage, and is under way. Until it lands, the table below gives
+(`runs/14_ninth_full_pass.rst`) took it from an empty build folder with the
+new tree stage through detailed routing (0 violations after seven
+iterations, 189 minutes). Read in a scratch session before the ECO stage
+(extracted, slow corner, the project's own reading), its port registers lie
+-23.5 to +16.4 ps about `core_clk`'s mean and no clock pin exceeds 57.0 ps,
+but the ECO stage's reroute, the final database and sign-off of this run are
+not yet done, so the three sign-off items stay unconfirmed. Until it lands, the table below gives
 `full_pass_6` (RTL `eae01db`) except where it names a later commit, and the
 release views of `v1.3` are the RTL before both lane search mends. Runs
 `full_pass_7` (RTL `d78edaf`) and `full_pass_8` (RTL `be14793`, the flow
@@ -208,8 +213,10 @@ Closed:
   models agree with the block at every port and corner.
 - CI (`.ci/run`, which calls `make ci`) passes in a fresh clone of commit
   `f74b08b` with an empty `HOME`, in 46 minutes (12 passed, 0 failed), beside
-  the first stages of `full_pass_8`; later commits change documents and run
-  records only.
+  the first stages of `full_pass_8`. Later commits add the two bench bad
+  cases of `ae6ba98` to CI and change the tree stage, which CI does not run;
+  the bench checks and both bad cases pass by hand on `ae6ba98`, and CI has
+  not been run by hand on them.
 
 Open (each listed in `signoff/pending`):
 - The IR goal of 19 mV: 19.9 mV on VSS at a reorder window macro. Grids A,
