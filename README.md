@@ -67,7 +67,8 @@ iterations, 189 minutes). Read in a scratch session before the ECO stage
 (extracted, slow corner, the project's own reading), its port registers lie
 -23.5 to +16.4 ps about `core_clk`'s mean and no clock pin exceeds 57.0 ps,
 but the ECO stage's reroute, the final database and sign-off of this run are
-not yet done, so the three sign-off items stay unconfirmed. Until it lands, the table below gives
+not yet done, so the port skew, clock slew and record items stay
+unconfirmed at sign-off. Until that run signs off, the table below gives
 `full_pass_6` (RTL `eae01db`) except where it names a later commit, and the
 release views of `v1.3` are the RTL before both lane search mends. Runs
 `full_pass_7` (RTL `d78edaf`) and `full_pass_8` (RTL `be14793`, the flow
