@@ -390,16 +390,23 @@ more than ``DESKEW_DEPTH`` - 5 words beyond it, because the two can no longer
 line up within the tolerance in the same block. This happens when the search
 starts after the early lanes have passed the word with count 15 of a block
 but before the late lane has. The late lane's word then comes 16 words less
-the skew before the early lanes' next block. The late lane drops it one word
-after the tolerance, at least one word before that block, and skips the rest
-of its block at two words a cycle, so it shows its next word with count 15 at
-most a cycle after that word arrives. The distance is counted in words, from the synchronized
-fill levels and the last read step, since every lane is written on the same
-lane clock edge. A lane clock that runs fast therefore does not shorten it,
-and a word that waited in the FIFO counts from its arrival. When a fast lane
-clock brings two words in one cycle, the early lanes can show their next word
-in the cycle in which the late lane reaches the limit. The drop then wins over
-the lineup, which would join two blocks.
+the skew before the early lanes' next block. The late lane drops it once the
+early lanes have read one word beyond the tolerance, and skips the rest of its
+block at two words a cycle, so it shows its next word with count 15 at most a
+cycle after that word arrives. The distance is counted in words, from the
+synchronized fill levels and the last read step, since every lane is written
+on the same lane clock edge. A lane clock that runs fast therefore does not
+shorten it, and a word that waited in the FIFO counts from its arrival.
+
+When a fast lane clock brings two words in one cycle, the early lanes can step
+over the word after the tolerance onto their next word with count 15, so the
+drop is judged in the cycle in which they show it. At depth 12 and a skew of 7
+words, the late lane's synchronized fill reaches the wait limit of
+``DESKEW_DEPTH`` - 3 words in that same cycle. A lane that drops its word does
+not count towards the wait limit, so the drop gives neither a train error nor
+a discard of the words that the other lanes hold. When every lane is ready in
+the cycle of a drop, the drop wins and the lanes do not line up, because that
+lineup would join two blocks.
 
 Because the TRAIN count repeats every 16 words, a lane late by 16 - k words
 cannot be told from a lane early by k words. When k is within the tolerance,

@@ -208,7 +208,7 @@ module lane_destriper
   assign all_ready = !silence_start & &(ready | ~align_lanes);
 
   for (genvar p = 0; p < 9; p++) begin : g_lane
-    assign lane_wait_full[p] = align_lanes[p] & ready[p] & (lane_fill[4*p+3:4*p] >= WAIT_LIMIT);
+    assign lane_wait_full[p] = align_lanes[p] & ready[p] & !drop_lane[p] & (lane_fill[4*p+3:4*p] >= WAIT_LIMIT);
     assign lane_full[p] = aligned_lanes[p] & (lane_fill[4*p+3:4*p] >= FULL_LIMIT);
 
     always_comb begin
@@ -260,6 +260,8 @@ module lane_destriper
   // A held lane drops its word, without a train error, once a lane that has not
   // shown its word in this search reads more than the tolerance beyond it. Such a
   // lineup would join two blocks, so the drop also wins over all lanes being ready.
+  // At depth 12 a lane clock gain can bring the drop in the cycle in which the lane
+  // reaches the wait limit, so a dropping lane does not count towards that limit.
   // All lanes are written on one lane clock edge, so a held lane's word lies fill
   // words and a searching lane's read point fill - step words behind the last
   // synchronized write count. The wait limit keeps a held fill within the
