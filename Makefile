@@ -50,7 +50,8 @@ PLACE_INPUTS := $(STAMPS)/floorplan flow/config.mk flow/rules.tcl flow/before_gl
 
 .PHONY: all synth outline floorplan global-place place ci-place ci-checks check-floorplan check-floorplan-bad-case \
 	place-report picture cts global-route route eco eco-vt final model bench bench-depths bench-depths-bad-case \
-	bench-depths-edge-bad-case bench-read-successor-bad-case bench-majority-bad-case clean-flow floorplan-run
+	bench-depths-edge-bad-case bench-drop-at-wait-limit-bad-case bench-read-successor-bad-case bench-majority-bad-case \
+	clean-flow floorplan-run
 
 all: place
 
@@ -330,6 +331,18 @@ bench-depths-edge-bad-case:
 	elif ! grep -q "timed searches within the skew tolerance missed" \
 		build/bench_depths_edge_bad/run_d12_skew_search_edge.log; then \
 		echo "bad case failed without a missed search"; exit 1; \
+	else echo "bad case failed as it must"; fi
+
+# The spread run must fail at depth 12, on searches that end in a train error, with the destriper whose wait limit
+# can act in the cycle of a drop
+DROP_AT_WAIT_LIMIT_BAD_OUT ?= build/bench_drop_at_wait_limit_bad
+bench-drop-at-wait-limit-bad-case:
+	@if BENCH_DEPTHS=12 BENCH_DEPTHS_TESTS=skew_search_spread BENCH_DEPTHS_OUT=$(DROP_AT_WAIT_LIMIT_BAD_OUT) \
+		scripts/bench_depths.sh tests/cases/drop_at_wait_limit/lane_destriper.sv; then \
+		echo "bad case passed: the spread run missed a train error at a drop in the cycle of the wait limit"; exit 1; \
+	elif ! grep -q "timed searches with spread skews missed, [1-9][0-9]* of them on a train error" \
+		$(DROP_AT_WAIT_LIMIT_BAD_OUT)/run_d12_skew_search_spread.log; then \
+		echo "bad case failed without a train error in a missed search"; exit 1; \
 	else echo "bad case failed as it must"; fi
 
 # The link failure run must fail on the slave port whose read lists promote every entry but the true successor

@@ -79,9 +79,10 @@ and its state at the commit named in the README.
      - bench run ``skew_offset`` (at depth 7, 2 words pass and 3 words give
        a train error): passes; ``make bench-depths`` (run
        ``skew_search_phases`` at depths 7 to 12, a lane late or early by the
-       tolerance at every phase of the search, and ``skew_search_edge``, the
+       tolerance at every phase of the search, ``skew_search_edge``, the
        same with the lane clock 500 ppm fast and resets timed where it gains
-       a word): passes
+       a word, and ``skew_search_spread``, timed in the same way with the
+       lanes at several delays up to the tolerance apart): passes
    * - 8
      - A core reset alone cleared the outstanding tables, so accepted reads
        never completed and a half-sent burst was finished by the next one.

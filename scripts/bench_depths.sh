@@ -2,11 +2,12 @@
 # Bench runs at every deskew depth
 # usage: scripts/bench_depths.sh [PATCHED_FILE ...]   (replace rtl/NAME.sv by a file of the same name)
 # BENCH_DEPTHS_OUT sets the output folder (default build/bench_depths), BENCH_DEPTHS the depths
-# (default 7 to 12) and BENCH_DEPTHS_TESTS the runs (default skew_search_phases and skew_search_edge)
+# (default 7 to 12) and BENCH_DEPTHS_TESTS the runs (default skew_search_phases, skew_search_edge and
+# skew_search_spread)
 cd "$(dirname "$0")/.."
 out=${BENCH_DEPTHS_OUT:-build/bench_depths}
 depths=${BENCH_DEPTHS:-"7 8 9 10 11 12"}
-tests=${BENCH_DEPTHS_TESTS:-"skew_search_phases skew_search_edge"}
+tests=${BENCH_DEPTHS_TESTS:-"skew_search_phases skew_search_edge skew_search_spread"}
 mkdir -p $out
 
 # List the design and bench files of design.json

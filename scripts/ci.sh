@@ -66,6 +66,7 @@ step bench test "$(cat build/ci/bench.status 2>/dev/null)" = 0
 step bench_depths make -s bench-depths
 step bench_depths_bad_case make -s bench-depths-bad-case
 step bench_depths_edge_bad_case make -s bench-depths-edge-bad-case
+step bench_drop_at_wait_limit_bad_case make -s bench-drop-at-wait-limit-bad-case
 step bench_read_successor_bad_case make -s bench-read-successor-bad-case
 step bench_majority_bad_case make -s bench-majority-bad-case
 

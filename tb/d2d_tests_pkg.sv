@@ -25,6 +25,7 @@ package d2d_tests_pkg;
     int search_rounds = 0;
     int search_failures = 0;
     int search_up_longest = 0;
+    int search_train_errors = 0;
     real edge_least_ps = 1.0e6;
     real edge_most_ps = -1.0e6;
     int early_partner_flits = 0;
@@ -1295,6 +1296,89 @@ package d2d_tests_pkg;
                                             search_failures, search_rounds));
     endtask
 
+    // Core resets timed as in skew_search_edge, with the lanes at several delays and the largest
+    // and smallest apart by the tolerance. Most rounds start the search after the lanes of delay 0
+    // have passed their word with count 15, and bring the lane clock's extra word around the cycle
+    // in which those lanes read one word beyond the tolerance past the late lanes' word. The gained
+    // word can then skip the word that judges the late lanes' drop, and at depth 12 the drop then
+    // falls in the cycle in which the late lanes reach the wait limit. No search may give a train
+    // error, and the link must come up within UP_LIMIT.
+    task test_skew_search_spread();
+      int patterns[6][9] = '{'{7, 0, 2, 1, 0, 1, 7, 1, 0}, '{7, 0, 4, 2, 1, 5, 7, 0, 0},
+                             '{0, 7, 3, 5, 7, 1, 0, 4, 2}, '{7, 7, 0, 3, 0, 5, 6, 0, 7},
+                             '{0, 1, 7, 2, 6, 0, 3, 7, 5}, '{0, 7, 6, 5, 7, 6, 5, 7, 6}};
+      int skews[9];
+      int rounds = 0;
+      real drift_ps = core_period_ns * 500.0 * 1.0e-3;
+      real target_least_ps = 1.0e6;
+      real target_most_ps = -1.0e6;
+      note($sformatf("deskew depth %0d, skew tolerance %0d words, lane clock 500 ppm fast, link up within %0d cycles of the reset",
+                     DESKEW_DEPTH, SKEW_TOLERANCE, UP_LIMIT));
+      partner_hold_training = 1;
+      rx_ppm = 500.0;
+      foreach (rx_skew[p])
+        rx_skew[p] = 0;
+      power_on_reset();
+      `WAIT_UNTIL(vif.sb_link_up, 3000, "link up after the power-on reset")
+      reg_write(REG_IRQ_ENABLE, 32'h8);
+      reg_expect(REG_IRQ_STATUS, 32'h8, 0, "IRQ_STATUS train error after the power-on training");
+      reg_write(REG_IRQ_STATUS, 32'h1F);
+
+      // Start the search from a cycle before to SKEW_TOLERANCE - 2 cycles after the word with count 15
+      // of the lanes of delay 0, and gain the word 2 * SKEW_TOLERANCE - 1 to 2 * SKEW_TOLERANCE + 1
+      // cycles after that word. Edges fall on whole picoseconds, which places each gain only to
+      // within about a cycle, so the three gain cycles overlap.
+      // The first two patterns take every pair, the others every second one.
+      for (int k = 0; k < 6; k++) begin
+        scale_skews(patterns[k], skews);
+        for (int pair = (k < 2) ? 0 : k % 2; pair < 3 * SKEW_TOLERANCE; pair += (k < 2) ? 1 : 2) begin
+          int start = pair / 3 - 1;
+          int gain = 2 * SKEW_TOLERANCE - 1 + pair % 3;
+          real target_ps = drift_ps * (gain - start + 0.5);
+          search_round(skew_text(skews), skews, 500.0, 16 * rounds + (start + 16) % 16, target_ps);
+          rounds++;
+          if (target_ps < target_least_ps)
+            target_least_ps = target_ps;
+          if (target_ps > target_most_ps)
+            target_most_ps = target_ps;
+        end
+        search_summary(skew_text(skews));
+      end
+
+      // Take every phase at edge offsets from 3 to 14 ps
+      for (int phase = 0; phase < 16; phase++) begin
+        real target_ps = 3.0 + 11.0 * ((phase * 3) % 8) / 7.0;
+        scale_skews(patterns[(phase * 5) % 6], skews);
+        search_round(skew_text(skews), skews, 500.0, 16 * rounds + phase, target_ps);
+        rounds++;
+        if (target_ps < target_least_ps)
+          target_least_ps = target_ps;
+        if (target_ps > target_most_ps)
+          target_most_ps = target_ps;
+      end
+      search_summary("every phase");
+      note($sformatf("lane clock edges %0.1f to %0.1f ps after the core clock's at the releases, for targets of %0.1f to %0.1f ps",
+                     edge_least_ps, edge_most_ps, target_least_ps, target_most_ps));
+
+      partner_hold_training = 0;
+      rx_ppm = 0.0;
+      check(edge_least_ps >= target_least_ps - 1.0 && edge_most_ps <= target_most_ps + 1.0,
+            "a release missed its edge target by more than 1 ps");
+      check(search_failures == 0, $sformatf("%0d of %0d timed searches with spread skews missed, %0d of them on a train error",
+                                            search_failures, search_rounds, search_train_errors));
+    endtask
+
+    // Scale skews written for a tolerance of 7 words to this depth's, rounding to the nearest word
+    function void scale_skews(int words[9], output int skews[9]);
+      foreach (skews[p])
+        skews[p] = (2 * words[p] * SKEW_TOLERANCE + 7) / 14;
+    endfunction
+
+    function string skew_text(int skews[9]);
+      return $sformatf("lanes skewed by %0d %0d %0d %0d %0d %0d %0d %0d %0d words", skews[0], skews[1], skews[2],
+                       skews[3], skews[4], skews[5], skews[6], skews[7], skews[8]);
+    endfunction
+
     // The search lines up within two blocks and the tolerance of its start (one block to reach
     // the next word with count 15, and one more when a late lane's word is discarded), which is
     // within the DUT's three clear TRAIN blocks. The DUT goes up at the end of the third block,
@@ -1408,6 +1492,8 @@ package d2d_tests_pkg;
       if (error_cycle >= 0 || status_cycle >= 0 || pending[IRQ_TRAIN_ERROR] || up_cycle < 0 || up_cycle > UP_LIMIT ||
           status[2:0] != 3'b110) begin
         search_failures++;
+        if (error_cycle >= 0 || status_cycle >= 0 || pending[IRQ_TRAIN_ERROR])
+          search_train_errors++;
         note($sformatf("round %0d missed, reset released at cycle %0d: %s. Cycles after the release: sb_irq %s, STATUS bit 8 read %s, link up %s (of 400). Then IRQ_STATUS 0x%02h, STATUS 0x%04h",
                        round, release_cycle, where, cycles_or_never(error_cycle), cycles_or_never(status_cycle),
                        cycles_or_never(up_cycle), pending, status[15:0]));
@@ -3718,6 +3804,7 @@ package d2d_tests_pkg;
         "recovery_timeout": test_recovery_timeout();
         "skew_search_phases": test_skew_search_phases();
         "skew_search_edge": test_skew_search_edge();
+        "skew_search_spread": test_skew_search_spread();
         default: bench_error($sformatf("unknown test %s", test));
       endcase
     endtask

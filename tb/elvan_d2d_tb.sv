@@ -427,6 +427,7 @@ module elvan_d2d_tb;
       "slow_credits": watchdog_ns = 15000.0;
       "skew_search_phases": watchdog_ns = 60000.0;
       "skew_search_edge": watchdog_ns = 170000.0;
+      "skew_search_spread": watchdog_ns = 250000.0;
       default: watchdog_ns = 9000.0;
     endcase
     if ($value$plusargs("watchdog_ns=%f", watchdog_ns))

@@ -360,10 +360,18 @@ Rows that have not had three are marked "no".
   or early by the tolerance and no spread skews. To reach an offset it
   shortens one half period of the lane clock by up to about 8 ps before
   each reset, while the link is up.
-- `skew_search_phases` and `skew_search_edge` run at depths 7 to 12 in
-  `make bench-depths`, which CI runs, and not in the sign-off bench, whose
-  twelve runs and one extra run are all taken; the sign-off bench builds at
-  the delivered depth of 7.
+- `skew_search_spread` times its resets in the same way, with the lanes at
+  several delays (both ends of the tolerance present). Most of its releases
+  put the lane clock's gained word around the cycle in which the lanes of
+  delay 0 read one word beyond the tolerance past the latest lanes' word.
+  Its six patterns are written for a tolerance of 7 words and scaled to the
+  depth under test. Every pattern then keeps only three different delays at
+  depth 7, and the first (7 0 2 1 0 1 7 1 0 words on lanes 0 to 8) three at
+  depths 7 to 10. At depth 12 its 100 searches take about 25 s.
+- `skew_search_phases`, `skew_search_edge` and `skew_search_spread` run at
+  depths 7 to 12 in `make bench-depths`, which CI runs, and not in the
+  sign-off bench, whose twelve runs and one extra run are all taken; the
+  sign-off bench builds at the delivered depth of 7.
 - The mutant figures above are for the default draw. A second draw
   (`--seed 2`) caught 21 of 30 and 16 of 20. The runs then gained a split
   TRAIN block, a link drop with write data held at `m_axi`, twelve writes
@@ -414,7 +422,7 @@ for `make model` only.
 | `make handoff` | the hand-off views in `build/handoff/` from the final database: GDS, abstract LEF, netlist, SPEF, the SDC of each mode and two Liberty models (late and early clock-to-output) at the slow, typical and fast corners. The abstract blocks M6 and M7 in stripes that leave every reserved track open, and the target reads them back to check this (`make handoff-bad-case` widens one stripe over a track, and the check must fail) |
 | `make scan-sim` | scan shift simulation through all 16 chains (`SCAN_NETLIST=` a netlist or database) |
 | `make bench` | `signoff run signoff/elvan_d2d.toml --only lock,design,bench`. `make bench-read-successor-bad-case` must fail the `link_failure` run on a slave port whose read lists promote the wrong entries (`tests/cases/read_successor/`), and `make bench-majority-bad-case` the `skew_offset` run on a checker whose pattern majority leaves out one lane median (`tests/cases/majority/`) |
-| `make bench-depths` | the bench's `skew_search_phases` and `skew_search_edge` runs built at each deskew depth from 7 to 12 (`PATCHED=` an RTL file in place of its original). `make bench-depths-bad-case` must fail on the destriper without a hold limit, and `make bench-depths-edge-bad-case` on the one whose hold limit counts cycles |
+| `make bench-depths` | the bench's `skew_search_phases`, `skew_search_edge` and `skew_search_spread` runs built at each deskew depth from 7 to 12 (`PATCHED=` an RTL file in place of its original). `make bench-depths-bad-case` must fail on the destriper without a hold limit, `make bench-depths-edge-bad-case` on the one whose hold limit counts cycles, and `make bench-drop-at-wait-limit-bad-case` on the one whose wait limit can act in the cycle of a drop (`tests/cases/drop_at_wait_limit/`) |
 | `make model` | the three Murphi models (about 12 minutes) |
 | `make four-state` | four-state reset check in Icarus |
 | `tests/smoke/run.sh` | two blocks back to back |
