@@ -1,0 +1,72 @@
+Tenth full pass: the wait limit at a drop, with the tree stage of 4aad68c
+=========================================================================
+
+Run ``full_pass_10`` takes the RTL of commit ``4f15cb1`` from an empty build
+folder through routing, the ECO stage and the threshold-voltage stage to GDS
+and sign-off, with the tree stage of commit ``4aad68c`` (leaf splits and port
+register alignment, first run in ``full_pass_9``). Every other stage is
+unchanged: placement and tree on 7 threads, detailed routing and the ECO
+stage alone on 14. The layout carries both changes, so the block is laid out
+once for them.
+
+Why the RTL changed
+-------------------
+
+At ``DESKEW_DEPTH`` 12 the wait limit (``DESKEW_DEPTH`` - 3 = 9 words) lies
+16 - 7 = 9 words after a late lane's word, exactly where the early lanes'
+next word with count 15 is. When the lane clock, up to 500 ppm fast, brings
+two words in one cycle, the early lanes step from the word 7 after the late
+lanes' word to the word 9 after it, and the drop of the late lanes is judged
+in the cycle in which their synchronized fill reaches the wait limit. The
+wait overflow then acted beside the drop. With every lane shown it raised a
+train error. Otherwise it made every lane discard its head word while the
+lanes that had just shown the next block's word stayed counted as shown,
+which ruled out any later drop and ended in a train error as well.
+
+In ``4f15cb1`` a lane that drops its word does not count towards the wait
+limit. The dropping lane steps off its word anyway, so the limit still acts
+for every lane that keeps its word. The new bench run ``skew_search_spread``
+(commit ``41dd1e5``) times core resets so that the gained word falls around
+the drop, with the lanes at several delays up to the tolerance apart. On the
+destriper before the mend, kept as ``tests/cases/drop_at_wait_limit/``, it
+misses 34 of 100 searches at depth 12, all on a train error, and none at
+depths 7 to 11::
+
+  skew_search_spread: round 15 missed, reset released at cycle 1662: lanes skewed by 7 0 2 1 0 1 7 1 0 words, core reset of 2 cycles released 15 cycles after the early lanes' word with count 15, lane clock edge 7.0 ps after the core clock edge. Cycles after the release: sb_irq 26, STATUS bit 8 read 28, link up 68 (of 400). Then IRQ_STATUS 0x0a, STATUS 0x8086
+  BENCH FAIL 180347.872 ns: 34 of 100 timed searches with spread skews missed, 34 of them on a train error
+
+On ``4f15cb1`` the three lane search runs pass at every depth from 7 to 12
+(``make bench-depths``, 18 passed). A scratch copy of the bench with random
+spreads (both ends of the tolerance present) and edges 3 to 14 ps after the
+core clock's missed 4 of 480 trainings at depth 12 on the old destriper and
+none of 2,400 at depth 12, 480 at each depth from 7 to 11, and 240 each at
++100, +250 and +480 ppm on the new one. That copy is not committed.
+
+The sign-off groups lock, design, bench, coverage and mutants pass on
+``41dd1e5`` with the figures of ``ae6ba98``: coverage 99.86% of lines and
+99.85% of branches, mutants 29 of 30 and 20 of 20 on the default draw (the
+same survivor, lane 8 inverted in the unshown mask) and 27 of 30 and 20 of
+20 with ``--seed 2``.
+
+Figures of the pass so far
+--------------------------
+
+Synthesis gave 61,741 cells (61,658 in ``full_pass_9``). Synthesis,
+floorplan and placement took 35 minutes, and the place stage ended with
+40.1 ps of setup to spare (``full_pass_9``: -2.9 ps), the worst path from
+the arbiter's sequence register into the link controller. The tree stage's
+log::
+
+  leaves: 16 clock nets with a register pin over 42 ps, 15 split
+  balance: core_clk after 355 buffers, arrival 376.3 to 455.1 ps, skew 78.8 ps
+  ports: core_clk 3915 port registers from -41.8 to +18.9 ps of the mean 434.0 ps
+  ports: core_clk mean 434.0 ps, 231 port registers more than 20 ps early, 25 nets delayed
+  ports: core_clk 3915 port registers from -17.7 to +22.3 ps of the mean 434.5 ps
+  leaves: 4 clock nets with a register pin over 42 ps, 1 split
+
+Not done or not checked
+-----------------------
+
+- Global and detailed routing, the ECO stages, the final database, the
+  sign-off run with ``--record``, the own checks, the layout picture and the
+  hand-off views of this pass are not done yet.

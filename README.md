@@ -43,37 +43,30 @@ leaves it), a false train error when the lane search starts inside a block,
 the count of two unattributed errors in one cycle, and a SKIP flit between a
 re-arming AW flit and its first W beat.
 
-**Lane search (RTL of `be14793`).** The destriper now drops a held lane's
-word by its distance in words from a lane that has not shown its word,
-measured from the synchronized fill levels, instead of by a count of core
-cycles (Training in `doc/specification.rst`). The bench runs
-`skew_search_phases` and `skew_search_edge` pass at every depth from 7 to
-12; the earlier RTL missed 35 of 80 timed trainings at depth 12 with the lane
-clock 500 ppm fast. This RTL is not yet signed off or handed off. A `make signoff` of commit
-`d2cb2d9` from a clean checkout failed four items that `signoff/pending`
-does not list: port register skew at SS (a master port register 59.2 ps
-before `core_clk`'s mean, against 45.45 ps, 127 of 2,352 port registers
-over), clock pin slew at TT in both modes (67.8 ps against 60 ps, 4 pins of
-one W queue leaf) and the record's excepted endpoints (2,132 against the
-2,024 recorded from `full_pass_6`). The tree stage of commit `4aad68c`
-splits the leaves that come near the slew limit and delays early port
-registers towards their clock's mean. The 108 new excepted endpoints are
-the lane search's 27 new registers (`held` and `step_last`), whose inputs
-lie behind the deskew FIFO words and so fall under those words' bound; the
-record is renewed by the run that signs this RTL off. Run `full_pass_9`
-(`runs/14_ninth_full_pass.rst`) took it from an empty build folder with the
-new tree stage through detailed routing (0 violations after seven
-iterations, 189 minutes). Read in a scratch session before the ECO stage
-(extracted, slow corner, the project's own reading), its port registers lie
--23.5 to +16.4 ps about `core_clk`'s mean and no clock pin exceeds 57.0 ps,
-but the ECO stage's reroute, the final database and sign-off of this run are
-not yet done, so the port skew, clock slew and record items stay
-unconfirmed at sign-off. Until that run signs off, the table below gives
-`full_pass_6` (RTL `eae01db`) except where it names a later commit, and the
-release views of `v1.3` are the RTL before both lane search mends. Runs
-`full_pass_7` (RTL `d78edaf`) and `full_pass_8` (RTL `be14793`, the flow
-before `4aad68c`) are recorded in `runs/12_seventh_full_pass.rst` and
-`runs/13_eighth_full_pass.rst`; their build folders were not kept.
+**Lane search (RTL of `4f15cb1`).** The destriper drops a held lane's word
+by its distance in words from a lane that has not shown its word, measured
+from the synchronized fill levels, and a lane that drops its word does not
+count towards the wait limit in that cycle (Training in
+`doc/specification.rst`). The bench runs `skew_search_phases`,
+`skew_search_edge` and `skew_search_spread` pass at every depth from 7 to 12
+(`make bench-depths`, 18 passed). This RTL is not yet signed off or handed
+off. Run `full_pass_10` (`runs/15_tenth_full_pass.rst`) takes it from an
+empty build folder with the tree stage of commit `4aad68c`, which splits
+the leaves that come near the clock pin slew limit and delays early port
+registers towards their clock's mean. Three sign-off items of commit
+`d2cb2d9` that `signoff/pending` does not list stay unconfirmed until that
+run signs off: port register skew at SS (59.2 ps against 45.45 ps), clock
+pin slew at TT in both modes (67.8 ps against 60 ps) and the record's
+excepted endpoints (2,132 against the 2,024 recorded from `full_pass_6`;
+the 108 more are the lane search's 27 registers `held` and `step_last`,
+whose inputs lie behind the deskew FIFO words and fall under those words'
+bound, and the record is renewed by the run that signs this RTL off). Until
+then the table below gives `full_pass_6` (RTL `eae01db`) except where it
+names a later commit, and the release views of `v1.3` are the RTL before
+the lane search mends. Runs `full_pass_7` to `full_pass_9`, of the earlier
+lane search RTL, are recorded in `runs/12_seventh_full_pass.rst` to
+`runs/14_ninth_full_pass.rst`. Only `full_pass_7` reached sign-off, and its
+build folder was not kept.
 
 ## Targets and results
 
@@ -99,8 +92,8 @@ checks unless marked.
 | W credit loop | 43 cycles, below 48 credits | 42 cycles | bench run `workload` |
 | NAK recovery | 16 cycles | 9 | bench run `crc_errors` |
 | Restart turnaround | under 24 cycles, so that a round trip stays under the 48 cycles of three clear blocks | 9 to 11 cycles (50 restarts) | bench run `resets` |
-| Coverage | 90% of lines and branches | 99.86% of lines (1,446 of 1,448) and 99.85% of branches (666 of 667) with the thirteenth run, one exclusion; 99.7% of each by the twelve runs of the design's own bench alone. Not covered: the saturation of a 32-bit counter at 0xFFFF_FFFF | `signoff` coverage (`--only`, commit `ae6ba98`) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (default draw, commit `ae6ba98`); 27 of 30, 20 of 20 (`--seed 2`, RTL `be14793`) | `signoff` mutants (`--only`) |
+| Coverage | 90% of lines and branches | 99.86% of lines (1,446 of 1,448) and 99.85% of branches (666 of 667) with the thirteenth run, one exclusion; 99.7% of each by the twelve runs of the design's own bench alone. Not covered: the saturation of a 32-bit counter at 0xFFFF_FFFF | `signoff` coverage (`--only`, commit `41dd1e5`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (default draw, commit `41dd1e5`); 27 of 30, 20 of 20 (`--seed 2`, commit `41dd1e5`) | `signoff` mutants (`--only`) |
 | Static IR drop | 3% of 0.7 V per rail; goal 19 mV | VDD 16.2 mV (2.31%), VSS 19.9 mV (2.84%); goal open | `signoff` ir, goals |
 | Power | reported | 91.5 mW on the bench workload at TT | `signoff` power |
 | Detailed routing | no violation | 0 violations, 0 shorts (the ECO stage's reroute too) | `signoff` routing |
@@ -184,12 +177,13 @@ Closed:
   outside CI), and the flit reference model.
 - Full-size RTL of every unit, with the W register slice and the link
   training mends of `decf341` to `eae01db`.
-- The testbench (twelve runs and one extra run), with the partner model's PB
+- The testbench (twelve runs and one extra run, and three lane search runs
+  at every deskew depth), with the partner model's PB
   refresh, SKIP flits in its own pattern streams, a second failing lane, and
   restarts of either end at every training count, cleanup with three IDs'
   read lists open and SKIP flits with every pair of lanes spoiled; coverage
   99.86% of lines and 99.85% of branches, mutants 29 of 30 and 20 of 20 on
-  the default draw (commit `ae6ba98`); the four-state check.
+  the default draw (commit `41dd1e5`); the four-state check.
 - A fixed outline of 217.120 x 136.480 um that puts the reserved tracks of
   copies in R0, MX, MY and R180 on one grid (`make handoff-copies` passes).
 - A routed database and GDS of the full block from `make signoff` on an
@@ -214,10 +208,12 @@ Closed:
   models agree with the block at every port and corner.
 - CI (`.ci/run`, which calls `make ci`) passes in a fresh clone of commit
   `f74b08b` with an empty `HOME`, in 46 minutes (12 passed, 0 failed), beside
-  the first stages of `full_pass_8`. Later commits add the two bench bad
-  cases of `ae6ba98` to CI and change the tree stage, which CI does not run;
-  the bench checks and both bad cases pass by hand on `ae6ba98`, and CI has
-  not been run by hand on them.
+  the first stages of `full_pass_8`. Later commits add the bench bad cases
+  of `ae6ba98` and `41dd1e5` to CI, change the tree stage, which CI does not
+  run, and mend the lane search (`4f15cb1`). On `41dd1e5` the sign-off
+  bench, coverage and mutant groups, `make bench-depths` and the three bench
+  bad cases pass by hand; CI as a whole has not been run by hand since
+  `f74b08b`.
 
 Open (each listed in `signoff/pending`):
 - The IR goal of 19 mV: 19.9 mV on VSS at a reorder window macro. Grids A,
@@ -389,14 +385,14 @@ Rows that have not had three are marked "no".
   checks (the burst lock and SKIP order at the transmit pins, and writes
   from a far node that goes up first), and the draws caught 30 of 30 and
   20 of 20 (default) and 27 of 30 and 20 of 20 (`--seed 2`). The RTL of
-  `be14793` changes the default draw, which now catches 29 of 30 and 20 of
-  20; the `--seed 2` draw still catches 27 of 30 and 20 of 20 with the same
-  three survivors. None of the survivors below changes what a port shows in
+  `be14793` changes the default draw, which catches 29 of 30 and 20 of 20,
+  also on the RTL of `4f15cb1`; the `--seed 2` draw still catches 27 of 30
+  and 20 of 20 with the same three survivors, also on `4f15cb1`. None of the survivors below changes what a port shows in
   a run of the sign-off bench, which is built at the delivered depth of 7.
 
 | Survivor | Why no run of the sign-off bench catches it |
 |---|---|
-| `unshown[8]` inverted in `lag_seen` of `lane_destriper` (default draw) | Spare lane 8 is then never counted as unshown, and always counted once shown. At depth 7 the wait limit comes one word after the drop that the mutant loses and discards the same words, and a shown lane's fill never lets a held lane drop below the wait limit, so by reasoning the ports see the same training. `make bench-depths` catches it at depth 12, where the drop must come one word before the wait limit: `skew_search_phases` misses 1 of 112 and `skew_search_edge` 1 of 80 (lane 8 early by 7 words), and both pass at depth 7. |
+| `unshown[8]` inverted in `lag_seen` of `lane_destriper` (default draw) | Spare lane 8 is then never counted as unshown, and always counted once shown. At depth 7 the wait limit comes one word after the drop that the mutant loses and discards the same words, and a shown lane's fill never lets a held lane drop below the wait limit, so by reasoning the ports see the same training. `make bench-depths` catches it at depth 12, where the drop must come no later than the wait limit: on the RTL of `4f15cb1`, `skew_search_phases` misses 1 of 112 and `skew_search_edge` 1 of 80 (lane 8 early by 7 words), and both pass at depth 7, as does `skew_search_spread` at both depths. |
 | `input_buffer` count of the AW buffer, `!pop` stuck at 1 (`--seed 2`) | A push and a pop meet only while the port answers with SLVERR. The extra count lasts one cycle, its entry is popped unread, and `awready` keeps the same pattern. |
 | Bit 0 of the link-down counter's increment stuck at 1 in its sum (`--seed 2`) | The counter adds only when the increment is not zero, and the link-down increment is 0 or 1, so the sum is the same whenever it is used. |
 | `parity_error` compared against slot kind 3, which never occurs (`--seed 2`) | The replay parity check is lost, and only a corrupted replay macro word could show it. The bench must not reach inside the design (the mutant and gate-level runs build it from a flat netlist), and the memories start at all zeros or all ones, both of even parity over 34 bits. |
