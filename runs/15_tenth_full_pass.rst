@@ -40,7 +40,9 @@ On ``4f15cb1`` the three lane search runs pass at every depth from 7 to 12
 spreads (both ends of the tolerance present) and edges 3 to 14 ps after the
 core clock's missed 4 of 480 trainings at depth 12 on the old destriper and
 none of 2,400 at depth 12, 480 at each depth from 7 to 11, and 240 each at
-+100, +250 and +480 ppm on the new one. That copy is not committed.
++100, +250 and +480 ppm on the new one, nor of 960 untimed trainings each at
+depths 9 and 12 with the lane clock at -500, -250 and 0 ppm. That copy is
+not committed.
 
 The sign-off groups lock, design, bench, coverage and mutants pass on
 ``41dd1e5`` with the figures of ``ae6ba98``: coverage 99.86% of lines and
@@ -63,6 +65,11 @@ log::
   ports: core_clk mean 434.0 ps, 231 port registers more than 20 ps early, 25 nets delayed
   ports: core_clk 3915 port registers from -17.7 to +22.3 ps of the mean 434.5 ps
   leaves: 4 clock nets with a register pin over 42 ps, 1 split
+
+The repair at the tree left setup at -3.8 ps and hold at +1.0 ps, and global
+routing, with its repair, ended with no overflow, 813,046 um of wire, setup
++0.67 ps and hold +5.0 ps. Synthesis to the end of global routing took 72
+minutes. Detailed routing started at the 73rd minute.
 
 Not done or not checked
 -----------------------
