@@ -69,11 +69,13 @@ log::
 The repair at the tree left setup at -3.8 ps and hold at +1.0 ps, and global
 routing, with its repair, ended with no overflow, 813,046 um of wire, setup
 +0.67 ps and hold +5.0 ps. Synthesis to the end of global routing took 72
-minutes. Detailed routing started at the 73rd minute.
+minutes. Detailed routing reached 0 violations after nine iterations in
+189 minutes (38,444 violations after the first, then 4,035, 2,341, 61, 8, 5,
+4, 4 and 0), with 648,746 um of wire.
 
 Not done or not checked
 -----------------------
 
-- Global and detailed routing, the ECO stages, the final database, the
+- The ECO stages, the final database, the
   sign-off run with ``--record``, the own checks, the layout picture and the
   hand-off views of this pass are not done yet.
