@@ -71,7 +71,32 @@ routing, with its repair, ended with no overflow, 813,046 um of wire, setup
 +0.67 ps and hold +5.0 ps. Synthesis to the end of global routing took 72
 minutes. Detailed routing reached 0 violations after nine iterations in
 189 minutes (38,444 violations after the first, then 4,035, 2,341, 61, 8, 5,
-4, 4 and 0), with 648,746 um of wire.
+4, 4 and 0), with 648,746 um of wire. The ECO stage's log on the routed
+database::
+
+  eco: before slow: setup WNS 11.0 TNS 0.0, hold WNS 17.4 TNS 0.0, 0 slew, 0 capacitance, 0 fanout violations (5.2 min)
+  eco: before fast: setup WNS 218.0 TNS 0.0, hold WNS -1.4 TNS -2.1, 0 slew, 0 capacitance, 0 fanout violations (5.2 min)
+  eco: repaired slow: setup WNS 11.0 TNS 0.0, hold WNS 18.6 TNS 0.0, 0 slew, 0 capacitance, 0 fanout violations (6.8 min)
+  eco: repaired fast: setup WNS 218.0 TNS 0.0, hold WNS 5.0 TNS 0.0, 0 slew, 0 capacitance, 0 fanout violations (6.9 min)
+  eco: cells added HB 95 BUF 10, 0 resized, 0 removed, 105 moved or changed in shape
+  eco: 208 nets lose their wires, 0 of them trunk nets (7.2 min)
+
+Its reroute of the 208 nets left 539 violations after its first iteration
+(33 minutes).
+
+=====================================  ====================  ====================
+Figure                                 ``full_pass_9``       ``full_pass_10``
+=====================================  ====================  ====================
+synthesized cells                      61,658                61,741
+place stage, worst setup               -2.9 ps               +40.1 ps
+tree stage, port registers (estimate)  -20.7 to +14.3 ps     -17.7 to +22.3 ps
+global route: overflow, wirelength     0, 819,740 um         0, 813,046 um
+global route: setup, hold              +0.53 ps, +5.0 ps     +0.67 ps, +5.0 ps
+detailed route: violations, time       0 (7 iter.), 189 min  0 (9 iter.), 189 min
+ECO before: SS setup, FF hold          -19.2 ps, -5.3 ps     +11.0 ps, -1.4 ps
+ECO stage repair                       179 HB, 15 BUF, 41    95 HB, 10 BUF, 0
+                                       resized               resized
+=====================================  ====================  ====================
 
 Not done or not checked
 -----------------------
