@@ -81,8 +81,17 @@ database::
   eco: cells added HB 95 BUF 10, 0 resized, 0 removed, 105 moved or changed in shape
   eco: 208 nets lose their wires, 0 of them trunk nets (7.2 min)
 
-Its reroute of the 208 nets left 539 violations after its first iteration
-(33 minutes).
+Its reroute of the 208 nets reached 0 violations in its first attempt,
+without ``DRT-1231`` (539, 28, 10 and 0 violations after its iterations,
+80 minutes), and the stage ended after 91.5 minutes::
+
+  eco: 0 routing violations left, no nets open
+  eco: 0 of 3944 trunk nets lost their rule
+  eco: after slow: setup WNS 11.0 TNS 0.0, hold WNS 18.5 TNS 0.0, 0 slew, 0 capacitance, 0 fanout violations (91.3 min)
+  eco: after fast: setup WNS 217.9 TNS 0.0, hold WNS 4.4 TNS 0.0, 0 slew, 0 capacitance, 0 fanout violations (91.4 min)
+
+The threshold-voltage stage found no hold miss and swapped no cell. These
+are the stages' own readings, not sign-off's.
 
 =====================================  ====================  ====================
 Figure                                 ``full_pass_9``       ``full_pass_10``
@@ -96,11 +105,12 @@ detailed route: violations, time       0 (7 iter.), 189 min  0 (9 iter.), 189 mi
 ECO before: SS setup, FF hold          -19.2 ps, -5.3 ps     +11.0 ps, -1.4 ps
 ECO stage repair                       179 HB, 15 BUF, 41    95 HB, 10 BUF, 0
                                        resized               resized
+ECO after: SS setup, FF hold           not finished          +11.0 ps, +4.4 ps
 =====================================  ====================  ====================
 
 Not done or not checked
 -----------------------
 
-- The ECO stages, the final database, the
-  sign-off run with ``--record``, the own checks, the layout picture and the
-  hand-off views of this pass are not done yet.
+- The sign-off run with ``--record``, the own checks and the hand-off views
+  of this pass are not done yet. ``runs/layout.png`` is drawn from its final
+  GDS.

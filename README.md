@@ -14,7 +14,7 @@ signal inputs, and every fourth M6 and M7 track reserved).
 
 ![Routed layout of elvan_d2d](runs/layout.png)
 
-The picture shows the routed layout of run `full_pass_6`: the signal layers M2
+The picture shows the routed layout of run `full_pass_10` (RTL `4f15cb1`, not yet signed off): the signal layers M2
 to M7 in grey, the M8 and M9 supply mesh in light blue and red, the reorder
 window's two macro pairs center-west and the replay buffer's two pairs
 center-east in amber, the TSV keep-out hatched in the southeast corner, and
