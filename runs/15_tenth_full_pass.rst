@@ -108,9 +108,63 @@ ECO stage repair                       179 HB, 15 BUF, 41    95 HB, 10 BUF, 0
 ECO after: SS setup, FF hold           not finished          +11.0 ps, +4.4 ps
 =====================================  ====================  ====================
 
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` started on the final database at
+07:01. When this record was written, 23 groups had ended and the timing
+audits that precede the clocks, constraint and record groups were still
+running (33 minutes in). Of the 23, 21 pass (lock, placement, size,
+structure, grid, bench, design, macros, coverage, crossings, equiv,
+electrical, parasitics, corners, lvs, rtl, gatesim, power, drc, mutants and
+routing) and two fail::
+
+  FAIL  slack        41 of 42 items passed, 587 s
+        fail setup/func/SS: -0.002156 ns (at least 0), m_axi_arready to u_master_port.u_ar_queue.g_entry[0].u_gate.u_icg_copy_2/ENA; 1 of 40229 endpoints miss, by 0.002156 ns in all
+  FAIL  ir           1 of 2 items passed, 1544 s
+        fail drop/VSS: 3.1264 % (at most 3), 21.9 mV at clkbuf_leaf_4_core_clk (68.742, 51.84)
+
+The setup miss is an input port path. Sign-off times ports from the mean
+clock arrival of the routed block, and its reference register for
+``core_clk`` is ``u_slave_port.g_write_entry[16].id[1]`` (arrival 450.2 ps at
+SS). The ECO stage reads ``5_4_eco.sdc``, whose input delays keep the
+reference register chosen before routing (``u_window.after_low[2]``), so its
+own reading gave this path more slack and repaired setup only to +11.0 ps by
+its measure. That the whole 13 ps difference comes from the reference
+register is an inference from the two SDCs, not a measured split. The
+fix is to source the constraints again after the SPEF is read in the ECO
+stage, so that the reference follows the routed tree; it is not made yet.
+
+The static drop on VSS (21.9 mV, 3.13%) passed in ``full_pass_6`` (19.9 mV,
+2.84%). The worst point is now a core clock leaf buffer at (68.7, 51.8) um,
+in the west half of the core; the cause (the split leaves and the port
+delay chains of the tree stage add clock buffers, which switch every cycle)
+has not been checked.
+
+The own checks ran beside it::
+
+  clock_skew: FAIL core_clk skew: 98.7 ps over every sequential sink (limit 80.0 ps, skew = max - min arrival)
+  clock_skew: PASS rx_clk skew: 20.7 ps over every sequential sink (limit 80.0 ps, skew = max - min arrival)
+  clock_skew: PASS cfg_clk skew: 9.9 ps over every sequential sink (limit 80.0 ps, skew = max - min arrival)
+  clock_skew: PASS cfg_clk offset: -12.6 ps, mean cfg_clk arrival less mean core_clk arrival (limit +-80.0 ps)
+  utilization: PASS utilization: 62.43% (limit 80%)
+  slvt_share: PASS SLVT share: 0.30% of 74156 standard-cell instances (limit 32%)
+  rules_report: FAIL trunk wire runs off M6 and M7: 5796 (limit 0; ...)
+  scan_sim: PASS 16 chains
+
+Every bad case of the own checks failed as it must. The rules report's
+excerpt is in ``runs/rules_report_full_pass_10.txt``. ``make handoff`` and
+``make handoff-checks`` passed on the final database: the abstract's 1,442
+pins and size agree with the database and the GDS, the four copies keep
+their reserved tracks on the kit's grid, and the Liberty models agree with
+the block at 2,827 port checks at each of SS, TT and FF.
+
 Not done or not checked
 -----------------------
 
-- The sign-off run with ``--record``, the own checks and the hand-off views
-  of this pass are not done yet. ``runs/layout.png`` is drawn from its final
-  GDS.
+- The sign-off run had not ended when this record was written, so the
+  clocks group (port register skew and clock pin slew, the two items that
+  the tree stage of ``4aad68c`` addresses), the constraint and exception
+  groups and the record are not known for this pass, and
+  ``runs/signoff.csv`` is not renewed.
+- The setup miss and the IR check fail. Neither has a fix in this pass.

@@ -49,19 +49,25 @@ from the synchronized fill levels, and a lane that drops its word does not
 count towards the wait limit in that cycle (Training in
 `doc/specification.rst`). The bench runs `skew_search_phases`,
 `skew_search_edge` and `skew_search_spread` pass at every depth from 7 to 12
-(`make bench-depths`, 18 passed). This RTL is not yet signed off or handed
-off. Run `full_pass_10` (`runs/15_tenth_full_pass.rst`) takes it from an
-empty build folder with the tree stage of commit `4aad68c`, which splits
-the leaves that come near the clock pin slew limit and delays early port
-registers towards their clock's mean. Three sign-off items of commit
-`d2cb2d9` that `signoff/pending` does not list stay unconfirmed until that
-run signs off: port register skew at SS (59.2 ps against 45.45 ps), clock
-pin slew at TT in both modes (67.8 ps against 60 ps) and the record's
-excepted endpoints (2,132 against the 2,024 recorded from `full_pass_6`;
-the 108 more are the lane search's 27 registers `held` and `step_last`,
-whose inputs lie behind the deskew FIFO words and fall under those words'
-bound, and the record is renewed by the run that signs this RTL off). Until
-then the table below gives `full_pass_6` (RTL `eae01db`) except where it
+(`make bench-depths`, 18 passed). Run `full_pass_10`
+(`runs/15_tenth_full_pass.rst`) took this RTL from an empty build folder to
+GDS with the tree stage of commit `4aad68c`, which splits the leaves that
+come near the clock pin slew limit and delays early port registers towards
+their clock's mean. Its `make signoff SIGNOFF_ARGS=--record` had not ended
+when this README was written: 21 of the 23 groups that had ended pass, and
+two fail, setup at SS by 2.2 ps on one endpoint (`m_axi_arready` into an AR
+queue clock gate, an input port path whose reference register the ECO stage
+does not renew after routing) and the IR check on VSS (21.9 mV, 3.13%,
+against 3%). The clocks group, which holds the port register skew (59.2 ps
+against 45.45 ps in the sign-off of commit `d2cb2d9`) and the clock pin
+slew at TT (67.8 ps against 60 ps there), and the record, whose excepted
+endpoints were 2,132 against the 2,024 recorded from `full_pass_6`, are not
+yet known for this run. The 108 more excepted endpoints are the lane
+search's 27 registers `held` and `step_last`, whose inputs lie behind the
+deskew FIFO words and fall under those words' bound. The own checks give
+core clock skew 98.7 ps (open, as before) and 5,796 trunk runs off M6 and
+M7 (open), and `make handoff-checks` passes on its views. Until this
+RTL signs off, the table below gives `full_pass_6` (RTL `eae01db`) except where it
 names a later commit, and the release views of `v1.3` are the RTL before
 the lane search mends. Runs `full_pass_7` to `full_pass_9`, of the earlier
 lane search RTL, are recorded in `runs/12_seventh_full_pass.rst` to
@@ -226,6 +232,16 @@ Open (each listed in `signoff/pending`):
 - 5,843 trunk runs off M6 and M7. The gate copies doubled the trunk nets.
   Three methods were tried (`runs/08_fourth_full_pass.rst`); the one that
   works in a window stops in OpenROAD 26Q2 with a crash or DRT-0218.
+
+Also open on the RTL of `4f15cb1` (run `full_pass_10`), and not in
+`signoff/pending`, since neither has had an attempt yet:
+- Setup at SS, -2.2 ps on one endpoint (`m_axi_arready` into
+  `u_master_port.u_ar_queue.g_entry[0].u_gate.u_icg_copy_2/ENA`). The ECO
+  stage reads the SDC of an earlier stage, whose input delays keep a
+  reference register chosen before routing, so its own reading put the path
+  above its 10 ps margin.
+- The IR check on VSS, 21.9 mV (3.13%) against 3% of 0.7 V, at a core clock
+  leaf buffer; `full_pass_6` read 19.9 mV (2.84%).
 
 A row may stay open once three different, well-founded attempts have missed it.
 Rows that have not had three are marked "no".
