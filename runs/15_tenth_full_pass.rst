@@ -111,18 +111,30 @@ ECO after: SS setup, FF hold           not finished          +11.0 ps, +4.4 ps
 Sign-off
 --------
 
-``make signoff SIGNOFF_ARGS=--record`` started on the final database at
-07:01. When this record was written, 23 groups had ended and the timing
-audits that precede the clocks, constraint and record groups were still
-running (33 minutes in). Of the 23, 21 pass (lock, placement, size,
-structure, grid, bench, design, macros, coverage, crossings, equiv,
-electrical, parasitics, corners, lvs, rtl, gatesim, power, drc, mutants and
-routing) and two fail::
+``make signoff SIGNOFF_ARGS=--record`` ran on the final database from 07:01
+to 07:50 and ended::
 
+  SIGNOFF FAIL elvan_d2d (not signed off): 25 passed; failed: ir, slack; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
   FAIL  slack        41 of 42 items passed, 587 s
         fail setup/func/SS: -0.002156 ns (at least 0), m_axi_arready to u_master_port.u_ar_queue.g_entry[0].u_gate.u_icg_copy_2/ENA; 1 of 40229 endpoints miss, by 0.002156 ns in all
   FAIL  ir           1 of 2 items passed, 1544 s
         fail drop/VSS: 3.1264 % (at most 3), 21.9 mV at clkbuf_leaf_4_core_clk (68.742, 51.84)
+  PASS  clocks       22 of 22 items passed, 2562 s
+  OPEN  goals        3 of 4 items passed, 0 s
+        fail ir_drop_mv: 21.885 (at most 19) [open: ...]
+
+The three items of the sign-off of ``d2cb2d9`` that the tree stage and the
+record address now pass or are renewed::
+
+  port_skew/func/SS/core_clk | 0.028474 ns (at most 0.04545), u_master_port.m_axi_wdata[82]$_DFF_P_/CLK at 0.4448, mean 0.4163; 0 of 2354 port registers over
+  slew/func/TT | 44.877 ps (at most 60), u_master_port.u_w_queue.write_select[1]$_DFF_P_/CLK; 0 of 19115 pins over
+  slew/shift/TT | 44.877 ps (at most 60), u_master_port.u_w_queue.write_select[1]$_DFF_P_/CLK; 0 of 19115 pins over
+  N/A   record       20 figures were written to runs/signoff.csv, not compared
+
+The renewed record holds 2,132 excepted endpoints (2,024 before), 61,733
+synthesized cells, 649,039 um of wire, 91.68 mW, hold slack +4.4 ps and
+setup slack -2.2 ps. The other groups pass, among them lvs, drc, routing,
+gatesim, electrical, exceptions, constrained, sdc, mutants and coverage.
 
 The setup miss is an input port path. Sign-off times ports from the mean
 clock arrival of the routed block, and its reference register for
@@ -162,9 +174,6 @@ the block at 2,827 port checks at each of SS, TT and FF.
 Not done or not checked
 -----------------------
 
-- The sign-off run had not ended when this record was written, so the
-  clocks group (port register skew and clock pin slew, the two items that
-  the tree stage of ``4aad68c`` addresses), the constraint and exception
-  groups and the record are not known for this pass, and
-  ``runs/signoff.csv`` is not renewed.
-- The setup miss and the IR check fail. Neither has a fix in this pass.
+- The setup miss and the IR check fail, and neither has a fix in this pass.
+  The record was renewed from this failing run, so its setup slack is
+  negative until a passing run records again.

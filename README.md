@@ -53,20 +53,20 @@ count towards the wait limit in that cycle (Training in
 (`runs/15_tenth_full_pass.rst`) took this RTL from an empty build folder to
 GDS with the tree stage of commit `4aad68c`, which splits the leaves that
 come near the clock pin slew limit and delays early port registers towards
-their clock's mean. Its `make signoff SIGNOFF_ARGS=--record` had not ended
-when this README was written: 21 of the 23 groups that had ended pass, and
-two fail, setup at SS by 2.2 ps on one endpoint (`m_axi_arready` into an AR
-queue clock gate, an input port path whose reference register the ECO stage
-does not renew after routing) and the IR check on VSS (21.9 mV, 3.13%,
-against 3%). The clocks group, which holds the port register skew (59.2 ps
-against 45.45 ps in the sign-off of commit `d2cb2d9`) and the clock pin
-slew at TT (67.8 ps against 60 ps there), and the record, whose excepted
-endpoints were 2,132 against the 2,024 recorded from `full_pass_6`, are not
-yet known for this run. The 108 more excepted endpoints are the lane
-search's 27 registers `held` and `step_last`, whose inputs lie behind the
+their clock's mean. Its `make signoff SIGNOFF_ARGS=--record` gave `SIGNOFF FAIL elvan_d2d (not
+signed off): 25 passed; failed: ir, slack; open: goals`. Setup at SS misses
+by 2.2 ps on one endpoint (`m_axi_arready` into an AR queue clock gate, an
+input port path whose reference register the ECO stage does not renew after
+routing), and the IR check on VSS reads 21.9 mV (3.13%) against 3%. The
+clocks group passes: port register skew 28.5 ps against 45.45 ps (59.2 ps
+in the sign-off of commit `d2cb2d9`) and clock pin slew at TT 44.9 ps
+against 60 ps (67.8 ps there). The record was renewed from this run, with
+2,132 excepted endpoints. The 108 more than the 2,024 of `full_pass_6` are
+the lane search's 27 registers `held` and `step_last`, whose inputs lie behind the
 deskew FIFO words and fall under those words' bound. The own checks give
 core clock skew 98.7 ps (open, as before) and 5,796 trunk runs off M6 and
-M7 (open), and `make handoff-checks` passes on its views. Until this
+M7 (open), and `make handoff-checks` passes on its views, which are not a
+release. Until this
 RTL signs off, the table below gives `full_pass_6` (RTL `eae01db`) except where it
 names a later commit, and the release views of `v1.3` are the RTL before
 the lane search mends. Runs `full_pass_7` to `full_pass_9`, of the earlier
