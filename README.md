@@ -67,46 +67,47 @@ deskew FIFO words and fall under those words' bound. The own checks give
 core clock skew 98.7 ps (open, as before) and 5,796 trunk runs off M6 and
 M7 (open), and `make handoff-checks` passes on its views, which are not a
 release. Until this
-RTL signs off, the table below gives `full_pass_6` (RTL `eae01db`) except where it
-names a later commit, and the release views of `v1.3` are the RTL before
-the lane search mends. Runs `full_pass_7` to `full_pass_9`, of the earlier
+RTL signs off, the release views of `v1.3` remain those of `full_pass_6`
+(RTL `eae01db`), before the lane search mends; the table below gives
+`full_pass_10`. Runs `full_pass_7` to `full_pass_9`, of the earlier
 lane search RTL, are recorded in `runs/12_seventh_full_pass.rst` to
 `runs/14_ninth_full_pass.rst`. Only `full_pass_7` reached sign-off, and its
 build folder was not kept.
 
 ## Targets and results
 
-Figures come from run `full_pass_6` (RTL `eae01db`, flow `17cc910`, the
-threshold-voltage stage of `f426c0e`), from its sign-off reports and own
-checks unless marked.
+Figures come from run `full_pass_10` (RTL `4f15cb1`, flow `4aad68c`, commit
+`41dd1e5` built from an empty build folder), from its sign-off reports and
+own checks unless marked. That run is not signed off: setup at SS and the
+IR check fail.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup at SS, TT and FF, every clock, func and shift | slack >= 0 at 1.1 GHz | +9.1 ps at SS, +126.2 ps at TT, +187.9 ps at FF | `signoff` slack |
-| Hold at SS, TT and FF | >= 0 | +11.0 ps at SS, +7.2 ps at TT, +2.0 ps at FF (-0.36 ps at FF before the threshold-voltage stage) | `signoff` slack |
-| Clock skew, each clock | 80 ps | core 112.4 ps (open), receive 24.1 ps, AXI4-Lite 9.2 ps (slow corner, extracted) | `make clock-skew` |
-| `cfg_clk` to `core_clk` offset | 80 ps | +2.1 ps | `make clock-skew` |
-| Port register skew | a twentieth of the period | 34.5 ps core, 9.0 ps receive, 4.5 ps AXI4-Lite at SS | `signoff` clocks |
-| Clock pin slew at TT | 60 ps | 40.3 ps, 0 of 19,088 pins over | `signoff` clocks |
-| Data slew | 0.32 ns | 0.2965 ns at SS, 0.3006 ns at TT, 0.3149 ns at FF, 0 pins over | `signoff` electrical |
-| Instances | about 50,000 | 73,654 standard cells, taps and fill aside (61,440 after synthesis) | `make cell-counts`, `signoff` size |
-| Utilization at the start | 52% | 52.9% after placement, 62.26% routed | `make utilization` |
+| Setup at SS, TT and FF, every clock, func and shift | slack >= 0 at 1.1 GHz | -2.2 ps at SS (open, one endpoint: `m_axi_arready` into an AR queue clock gate), +135.1 ps at TT, +212.1 ps at FF | `signoff` slack |
+| Hold at SS, TT and FF | >= 0 | +18.5 ps at SS, +9.8 ps at TT, +4.4 ps at FF | `signoff` slack |
+| Clock skew, each clock | 80 ps | core 98.7 ps (open), receive 20.7 ps, AXI4-Lite 9.9 ps (slow corner, extracted) | `make clock-skew` |
+| `cfg_clk` to `core_clk` offset | 80 ps | -12.6 ps | `make clock-skew` |
+| Port register skew | a twentieth of the period | 28.5 ps core, 6.1 ps receive, 4.8 ps AXI4-Lite at SS | `signoff` clocks |
+| Clock pin slew at TT | 60 ps | 44.9 ps, 0 of 19,115 pins over | `signoff` clocks |
+| Data slew | 0.32 ns | 0.2575 ns at SS, 0.2587 ns at TT, 0.2667 ns at FF, 0 pins over | `signoff` electrical |
+| Instances | about 50,000 | 74,156 standard-cell instances as `make slvt-share` counts them (61,733 after synthesis); `make cell-counts` was not run on this database | `make slvt-share`, `signoff` record |
+| Utilization at the start | 52% | 62.43% routed | `make utilization` |
 | Outline | 1.6 : 1, at most 29,650 um2 | 217.120 x 136.480 um, 29,633 um2, fixed | `signoff` goals |
-| SLVT share | at most 32% | 0.33% | `make slvt-share` |
+| SLVT share | at most 32% | 0.30% | `make slvt-share` |
 | Write burst, 16 beats | 17.0 cycles | 17.00 | bench run `workload` |
-| Two-way rate | reported | 1.709 beats per cycle | bench run `workload` |
+| Two-way rate | reported | 1.708 beats per cycle | bench run `workload` |
 | W credit loop | 43 cycles, below 48 credits | 42 cycles | bench run `workload` |
 | NAK recovery | 16 cycles | 9 | bench run `crc_errors` |
-| Restart turnaround | under 24 cycles, so that a round trip stays under the 48 cycles of three clear blocks | 9 to 11 cycles (50 restarts) | bench run `resets` |
-| Coverage | 90% of lines and branches | 99.86% of lines (1,446 of 1,448) and 99.85% of branches (666 of 667) with the thirteenth run, one exclusion; 99.7% of each by the twelve runs of the design's own bench alone. Not covered: the saturation of a 32-bit counter at 0xFFFF_FFFF | `signoff` coverage (`--only`, commit `41dd1e5`) |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (default draw, commit `41dd1e5`); 27 of 30, 20 of 20 (`--seed 2`, commit `41dd1e5`) | `signoff` mutants (`--only`) |
-| Static IR drop | 3% of 0.7 V per rail; goal 19 mV | VDD 16.2 mV (2.31%), VSS 19.9 mV (2.84%); goal open | `signoff` ir, goals |
-| Power | reported | 91.5 mW on the bench workload at TT | `signoff` power |
-| Detailed routing | no violation | 0 violations, 0 shorts (the ECO stage's reroute too) | `signoff` routing |
+| Restart turnaround | under 24 cycles, so that a round trip stays under the 48 cycles of three clear blocks | 11 cycles at most | bench run `resets` |
+| Coverage | 90% of lines and branches | 99.86% of lines (1,446 of 1,448) and 99.85% of branches (666 of 667) with the thirteenth run, one exclusion; 99.7% of each by the twelve runs of the design's own bench alone. Not covered: the saturation of a 32-bit counter at 0xFFFF_FFFF | `signoff` coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (default draw); 27 of 30, 20 of 20 (`--seed 2`, commit `41dd1e5`) | `signoff` mutants |
+| Static IR drop | 3% of 0.7 V per rail; goal 19 mV | VDD 16.1 mV (2.30%), VSS 21.9 mV (3.13%, open); goal open | `signoff` ir, goals |
+| Power | reported | 91.68 mW on the bench workload at TT | `signoff` power |
+| Detailed routing | no violation | 0 violations (the ECO stage's reroute too) | `signoff` routing |
 | DRC and LVS | no violation | DRC clean in the 62 of 308 windows that the deck ran on; LVS clean | `signoff` drc, lvs |
-| Manufacturing rules report | zero violations | 0 shapes on reserved tracks, 0 padding violations, every trunk net with its rule; 5,843 trunk runs off M6 and M7 (open) | `make rules-report` |
+| Manufacturing rules report | zero violations | 0 shapes on reserved tracks, 0 padding violations, every trunk net with its rule; 5,796 trunk runs off M6 and M7 (open) | `make rules-report` |
 | Scan chains | 16, balanced within 10% per domain | 16 chains pass the shift simulation on the final netlist | `make scan-sim` |
-| Hand-off views | checked | abstract pins and size (1,442 pins), four copies in R0, MX, MY and R180, and the Liberty models at SS, TT and FF (2,827 port checks each, within 1 ps) pass | `make handoff-checks` |
+| Hand-off views | checked | abstract pins and size (1,442 pins), four copies in R0, MX, MY and R180, and the Liberty models at SS, TT and FF (2,827 port checks each) pass | `make handoff-checks` |
 
 Timing is read with scan flops, clock gates, 5% OCV, the 10% macro derate
 and the uncertainties in. The SRAM macros have typical timing views only, so
@@ -222,14 +223,16 @@ Closed:
   `f74b08b`.
 
 Open (each listed in `signoff/pending`):
-- The IR goal of 19 mV: 19.9 mV on VSS at a reorder window macro. Grids A,
-  C, E and E2 were tried, and E2 has M9 at the deck's widest strap; the 3%
-  check passes on both rails.
-- Core clock skew 112.4 ps (103.1 ps in `full_pass_5_eco`, 121.4 ps in
-  `full_pass_4`), estimated at 77.3 ps by the tree step; the spread runs from
+- The IR goal of 19 mV: 21.9 mV on VSS in `full_pass_10` (19.9 mV in
+  `full_pass_6`). Grids A, C, E and E2 were tried, and E2 has M9 at the
+  deck's widest strap.
+- Core clock skew 98.7 ps in `full_pass_10` (112.4 ps in `full_pass_6`,
+  103.1 ps in `full_pass_5_eco`, 121.4 ps in `full_pass_4`); in `full_pass_6`
+  it was estimated at 77.3 ps by the tree step; the spread runs from
   the slave port's B output queue registers (364.3 ps) to the W queue's
   (476.6 ps).
-- 5,843 trunk runs off M6 and M7. The gate copies doubled the trunk nets.
+- 5,796 trunk runs off M6 and M7 in `full_pass_10` (5,843 in
+  `full_pass_6`). The gate copies doubled the trunk nets.
   Three methods were tried (`runs/08_fourth_full_pass.rst`); the one that
   works in a window stops in OpenROAD 26Q2 with a crash or DRT-0218.
 
