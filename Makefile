@@ -151,8 +151,12 @@ route: global-route
 # within the first fifth of the first iteration.
 # The stage's own extraction read setup 5 ps better than sign-off's on full_pass_5 (-4.6 against -9.6 ps at
 # SS), so setup is repaired with 10 ps to spare.
+# ECO_STRAP_CELLS move onto their nearest VSS strap. On full_pass_10 the two stood at the end of the rail
+# at y 51.84 um beside u_window.u_bank2, 2.5 um past the last strap, and the VSS drop there read 21.9 mV
+# (3.13%) at sign-off, against 18.2 mV on the strap. A drop analysis of that database with sign-off's
+# sources and instance powers read the same 21.9 mV, and 19.8 mV (at the macro's pin) with both moved.
 ECO_SETTINGS := NUM_CORES=14 ECO_ROUTE_END_ITERATION=10 ECO_ROUTE_ATTEMPTS=5 SETUP_SLACK_MARGIN=10 \
-	ECO_FAR_LOAD_BUFFER=BUFx4f_ASAP7_75t_L
+	ECO_FAR_LOAD_BUFFER=BUFx4f_ASAP7_75t_L ECO_STRAP_CELLS=clkbuf_leaf_4_core_clk,place8840
 
 eco: route
 	$(call stage,eco,$(STAMPS)/route flow/eco.tcl flow/rules.tcl flow/back_end.mk,$(BASE_DONT_USE) $(ECO_SETTINGS),\

@@ -54,6 +54,19 @@ proc extract_and_read {name} {
   read_parasitics $spef
 }
 
+# Port budgets count from the mean register arrival of each clock. The loaded SDC keeps the reference
+# registers that the tree step chose on placement estimates, while sign-off chooses them on the extracted
+# wires, so the constraints are read again once the parasitics are in.
+proc renew_port_budgets {} {
+  set ::clock_tree_built 1
+  array unset ::clock_arrival::chosen
+  source $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  foreach {key pin} [array get ::clock_arrival::chosen] {
+    puts "eco: port budget reference [lindex [split $key ,] 0] at [lindex [split $key ,] 1]"
+  }
+}
+
 proc count_violators {scene check} {
   set report $::env(REPORTS_DIR)/5_4_eco_check.rpt
   report_check_types -scenes $scene $check -violators > $report
@@ -168,6 +181,7 @@ if {[info exists ::env(ECO_ROUTE_ATTEMPT)]} {
   if {[catch {extract_and_read 5_4_eco_after} message]} {
     puts "eco: extraction after routing failed, $message"
   } else {
+    renew_port_budgets
     report_eco after
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
@@ -184,6 +198,7 @@ exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) [
   >& $::env(LOG_DIR)/5_4_eco_extract.log
 unset ::env(ECO_EXTRACT_SPEF)
 read_parasitics $spef
+renew_port_budgets
 report_eco before
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -243,6 +258,44 @@ foreach net $::rules::trunks {
   dict set trunk_wires [$net getName] [wire_code $net]
 }
 puts "eco: state of [dict size $old_states] cells and [dict size $old_terms] nets recorded ([elapsed])"
+
+# Move the listed cells onto their nearest VSS strap on M5. They stand at a row end beside a macro, past
+# the last strap, where their current crosses the thin M1 and M2 rails to it. Legalization places them
+# with the repaired cells, and their nets are routed again.
+set vss_straps {}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+      lappend vss_straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    }
+  }
+}
+set strap_moves [dict create]
+foreach name [split $::env(ECO_STRAP_CELLS) ,] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name to move onto a strap"
+  }
+  set box [$inst getBBox]
+  set center [expr {([$box xMin] + [$box xMax]) / 2}]
+  set nearest {}
+  foreach strap $vss_straps {
+    lassign $strap x bottom top
+    if {$bottom > [$box yMin] || $top < [$box yMax]} continue
+    if {$nearest eq {} || abs($x - $center) < abs($nearest - $center)} {
+      set nearest $x
+    }
+  }
+  if {$nearest eq {}} {
+    error "eco: no VSS strap on M5 crosses $name"
+  }
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $nearest - $center}] $y
+  dict set strap_moves $name 1
+  set dbu [$block getDbUnitsPerMicron]
+  puts "eco: $name moved by [format %.2f [expr {double($nearest - $center) / $dbu}]] um onto the VSS strap at\
+    x [format %.3f [expr {double($nearest) / $dbu}]] um"
+}
 
 # Repair slew and capacitance, then setup
 repair_design_helper
@@ -328,7 +381,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_masters $name]
-      && [dict get $old_masters $name] eq [[$inst getMaster] getName]} {
+      && [dict get $old_masters $name] eq [[$inst getMaster] getName] && ![dict exists $strap_moves $name]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -28,6 +28,11 @@ foreach scene [sta::scenes] {
 }
 file delete $spef
 
+# Take the port budgets from the extracted trees, as sign-off does
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
 # Hold is repaired to this margin at every scene, and a swap stands only if setup through the cell
 # keeps the setup margin at every scene
 set hold_margin [expr {$::env(ECO_VT_HOLD_MARGIN) * 1e-12}]
