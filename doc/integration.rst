@@ -7,15 +7,12 @@ field. This page tells you how to place, clock, constrain, supply and test a
 copy in the top. The function is in the Elvan-D2D specification, and the ports
 and registers are in the Elvan-D2D interface description.
 
-Every figure below comes from run ``full_pass_6`` unless stated: RTL commit
-``eae01db`` built from an empty build folder with the flow of commit
-``17cc910`` through its ECO stage, continued by the threshold-voltage ECO
-stage of commit ``f426c0e``, which swapped one SLVT buffer to LVT for a hold
-miss of -0.36 ps that the ECO reroute left. The insertion delay table under
-Clocks is that of run ``full_pass_5_eco`` (RTL ``5e7d93f``, flow ``b38e18b``,
-ECO stage of ``c18137b``). The block is not
-signed off, and the figures marked as changing will move with the next full
-pass. The two SRAM macros have typical timing views only, so every timing,
+Every figure below comes from run ``full_pass_10_eco`` unless stated: RTL
+commit ``4f15cb1`` built from an empty build folder through detailed routing
+with the flow of commit ``4aad68c`` (run ``full_pass_10``), then the ECO,
+threshold-voltage and final stages of commit ``2484781`` on that routed
+database. The block is not signed off, and the figures marked as changing
+will move with the next full pass. The two SRAM macros have typical timing views only, so every timing,
 power and drop figure that depends on them is an estimate.
 
 Hand-off views
@@ -139,7 +136,7 @@ The block times ``core_clk`` to ``cfg_clk`` paths as synchronous. You must
 divide ``core_clk`` by 2 at the top and deliver ``cfg_clk`` with its rising
 edge in phase with a rising edge of ``core_clk`` at the block's pins. Inside the
 block, the ``cfg_clk`` tree is delayed at its root to match the mean arrival of
-the core tree (offset +2.1 ps at SS), so the pins are the only place where
+the core tree (offset -12.6 ps at SS), so the pins are the only place where
 the top must keep the two in phase.
 
 The port budgets count from the mean register arrival of each clock, which
@@ -155,33 +152,31 @@ delays are:
      - Mean register arrival (ps)
    * - ``core_clk``
      - SS, TT, FF
-     - 322.2 to 438.5, 239.7 to 326.4, 192.5 to 265.0
-     - 389.2, 290.6, 234.8
+     - 344.4 to 451.9, 259.2 to 335.9, 211.1 to 272.1
+     - 407.9, 304.3, 245.7
    * - ``cfg_clk``
      - SS, TT, FF
-     - 383.2 to 399.1, 284.6 to 296.7, 226.6 to 236.9
-     - 390.7, 290.3, 231.3
+     - 387.3 to 407.0, 287.3 to 302.7, 228.3 to 241.6
+     - 396.0, 294.0, 234.0
    * - ``rx_clk``
      - SS, TT, FF
-     - 144.6 to 183.2, 108.2 to 134.5, 87.5 to 107.4
-     - 157.5, 117.4, 95.0
+     - 142.9 to 173.8, 106.4 to 128.5, 86.1 to 103.1
+     - 157.0, 116.9, 94.5
 
 The model columns are the rising-edge clock tree arcs of the Liberty models,
 and the mean arrivals come from the routed database with its SPEF, halfway
 between early and late arrival. To use the port budgets as stated, you must
 clock the top's registers that talk to a ``core_clk`` or ``cfg_clk`` port with
-the block's mean arrival as latency, about 390 ps at SS after the block's
+the block's mean arrival as latency, about 408 ps at SS after the block's
 ``core_clk`` pin. The receive lane budget counts in the same way from the
-mean ``rx_clk`` register arrival, about 158 ps after the ``rx_clk`` pin at SS,
+mean ``rx_clk`` register arrival, about 157 ps after the ``rx_clk`` pin at SS,
 and the forwarded clock and its lanes must reach the pins matched. If you time the block through the
 Liberty model with propagated clocks, the model adds its insertion delay
 itself, and you then set the external delays at the block's pins as the
-budget plus this latency (inputs) or minus it (outputs). The table gives the
-views of run ``full_pass_5_eco``. On those of ``full_pass_6`` the mean
-register arrivals at SS are 390.0 ps (``core_clk``), 393.7 ps (``cfg_clk``)
-and 158.5 ps (``rx_clk``). In run ``full_pass_6`` the core tree skew is 112.4 ps
-against 80 ps (register arrivals 364.3 to 476.6 ps at SS) and is open, so
-these arrivals will change with the next pass.
+budget plus this latency (inputs) or minus it (outputs). In run
+``full_pass_10_eco`` the core tree skew is 98.7 ps against 80 ps (register
+arrivals 384.5 to 483.2 ps at SS) and is open, so these arrivals will change
+with the next pass.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -205,7 +200,7 @@ its own cells.
 
 ``make handoff-model-timing`` compares every port's setup and hold slack in
 a one-instance top through both views with the block's own at SS, TT and FF.
-On the views of ``full_pass_6`` all 2,827 checks of each corner agree within
+On the views of ``full_pass_10_eco`` all 2,827 checks of each corner agree within
 the check's tolerance of 1 ps. At other loads the
 output tables follow the tool's slope for the driving cell alone: with 20 fF
 at SS on the views of ``full_pass_4``, setup on ``m_axi_wstrb[4]`` was
@@ -261,7 +256,7 @@ Scan is full, with 16 chains, each in one clock domain:
      - Flops per chain
    * - ``scan_in[12:0]`` to ``scan_out[12:0]``
      - ``core_clk``
-     - 1,328 to 1,329
+     - 1,330 to 1,331
    * - ``scan_in[14:13]`` to ``scan_out[14:13]``
      - ``rx_clk``
      - 832 to 833
@@ -347,7 +342,7 @@ tracks an origin of 0.004 um, or reach the pins with off-track access.
 
 ``make handoff-copies`` places four copies of the abstract in these
 orientations and checks the table. It passes on the views of run
-``full_pass_6``.
+``full_pass_10_eco``.
 
 Power
 -----
@@ -366,17 +361,17 @@ out. If your bumps are sparser, the drop inside the block grows.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run ``full_pass_6``)
+   * - Figure (run ``full_pass_10_eco``)
      - Value
      - Status
    * - Power, bench workload at TT
-     - 91.5 mW, 60.8 mW of it in the macros
+     - 91.7 mW, 60.7 mW of it in the macros
      - estimate, typical-only SRAM models with 3 mW a macro added
    * - Static drop on ``VDD``
-     - 16.2 mV (2.31%)
+     - 16.1 mV (2.30%)
      - passes 3% of 0.7 V
    * - Static drop on ``VSS``
-     - 19.9 mV (2.84%)
+     - 19.8 mV (2.83%)
      - passes 3% of 0.7 V, over the project's goal of 19 mV (open)
 
 The drop limit of 3% is the block's share, and the top's own drop adds to
@@ -435,7 +430,7 @@ too little margin for a good recovery.
 Timing status
 -------------
 
-The block is not signed off. In run ``full_pass_6`` the worst setup slack
-is +9.1 ps at SS and the worst hold slack +2.0 ps at FF. The receive clock and
+The block is not signed off. In run ``full_pass_10_eco`` the worst setup
+slack is +13.9 ps at SS and the worst hold slack +4.3 ps at FF. The receive clock and
 the AXI4-Lite clock meet their periods. The block's timing rests on typical
 SRAM views with a 10% derate, so every figure here is an estimate.

@@ -1137,8 +1137,17 @@ cell. On the routed database of run ``full_pass_4`` the solver measured
 With M9 straps at the deck's widest 2.0 um every 6.0 um and M8 straps 1.56 um
 wide (grid E2), run ``full_pass_6`` measured 16.2 mV (2.31%) on VDD and
 19.9 mV (2.84%) on VSS, with the workload's power up from 85.7 to 91.5 mW.
-The check of 3% passes, and the project's goal of 19 mV misses on VSS. These
-figures rest on estimated macro power and are therefore estimates. Each bump
+In run ``full_pass_10`` the worst VSS point moved to a rail end in the
+channel beside ``u_window.u_bank2``, 21.9 mV (3.13%). That rail runs 3.0 um
+past the last M5 strap to the macro's halo, and the tree's leaf buffer for
+the macro's clock pins and a large repair buffer stood at its end, so their
+current crossed 3 um of M1 and M2 rail. Elsewhere the M5 strap pitch of
+4.1 um keeps every cell within about 2 um of a strap. The ECO stage moves the
+cells listed in ``ECO_STRAP_CELLS`` onto their nearest VSS strap, and run
+``full_pass_10_eco`` measured 16.1 mV (2.30%) on VDD and 19.8 mV (2.83%) on
+VSS, at a register-file bank's pin again. The check of 3% passes, and the
+project's goal of 19 mV misses on VSS. These figures rest on estimated macro
+power and are therefore estimates. Each bump
 feeds one point of one M9 strap. A real bump's pad covers several straps of
 its rail, which would spread its current with less drop than a point, so the
 model is on the safe side; it stays because the chip gives no pad size, and
@@ -1204,18 +1213,31 @@ register clock pin is within 60 ps of slew at TT (40.3 ps at worst). The
 copies' enables reach up to 17 gates each, so setup into them starts about
 200 ps short before repair at the tree, which closes it.
 
+Two steps follow the balancing. Every leaf net with a register pin above
+42 ps of slew at the slow corner is split in two, each half on its own copy
+of the driving buffer, because leaf wires route on M2 and M3 and one routed
+leaf read 67.8 ps at TT where the estimate gave 54 ps at SS. The port registers of
+one leaf net that end more than 20 ps before their clock's mean then move
+together behind a chain of buffers, since sign-off allows port registers a
+twentieth of the period (45.45 ps) from the mean. On the routed database of
+run ``full_pass_10_eco`` the skew script reads 98.7 ps for the core clock,
+20.7 ps for the receive clock, 9.9 ps for ``cfg_clk`` and an offset of
+-12.6 ps. Sign-off reads 28.4 ps of port register skew for the core clock at
+SS and at most 44.9 ps of register clock pin slew at TT.
+
 Sizes
 ~~~~~
 
 The planned size of about 50,000 placed instances does not hold. At
 ``DESKEW_DEPTH`` 7, the smallest depth that meets the skew tolerance, the
-synthesized netlist of run ``full_pass_6`` holds 61,440 cells (60,060 in
-``full_pass_3``, before the W register slice). That of run ``full_pass_5``
+synthesized netlist of run ``full_pass_10`` holds 61,741 cells (61,440 in
+``full_pass_6``, 60,060 in ``full_pass_3``, before the W register slice). That of run ``full_pass_5``
 held 61,468, among them 19,070 flops and 510 clock gates, and its placement
-61,182 standard cells. The routed block of run ``full_pass_6`` holds 73,654
-with the clock gate copies and the tree, hold and repair cells, and with the
-137 hold buffers and 10 other buffers of its ECO stage (fillers, decaps and
-taps not counted; 69,915 in ``full_pass_4``). The difference is carried by
+61,182 standard cells. The routed block of run ``full_pass_10_eco`` holds
+74,155 with the clock gate copies and the tree, hold and repair cells, and
+with the 94 hold buffers and 10 other buffers of its ECO stage (fillers,
+decaps and taps not counted; 73,654 in ``full_pass_6``, 69,915 in
+``full_pass_4``). The difference is carried by
 the units themselves, mainly the master port's 48-entry W queue and the slave
 port's two 32-entry outstanding tables, each entry behind its own clock gate.
 

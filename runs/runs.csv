@@ -16,3 +16,4 @@ full_pass_7,signoff (whole run),15.3,,,0,3.0,0,0,14117,73268,"RTL d78edaf (lane 
 full_pass_8,detailed route,,,,,,0,0,,,"RTL be14793 (lane search drop by distance in words), flow 17cc910 + f426c0e from an empty build folder; place stage -2.9 ps, closed at the tree; GRT overflow 0 (819,860 um); detailed route 0 violations after 7 iterations (207 min); ECO stage repair 170 hold buffers, 9 buffers, 24 resized, slow setup -12.3 to +12.9 ps and fast hold -1.9 to +5.0 ps before its reroute; reroute, sign-off and hand-off not yet done; runs/13_eighth_full_pass.rst"
 full_pass_9,detailed route,,,,,,0,0,,,"RTL be14793, flow 4aad68c (leaf splits above 42 ps and port registers delayed to within 20 ps of the mean at the tree) from an empty build folder; tree estimate core skew 84.8 ps; GRT overflow 0 (819,740 um), setup +0.53 ps, hold +5.0 ps; detailed route 0 violations after 7 iterations (189 min); routed and extracted before ECO: port registers -23.5 to +16.4 ps of the mean, worst clock pin slew 57.0 ps at SS (own reading); ECO repair 179 hold buffers, 15 buffers, 41 resized; reroute, sign-off and hand-off not yet done; runs/14_ninth_full_pass.rst"
 full_pass_10,signoff (whole run),-2.2,,,-2.2,4.4,0,0,14221,,"RTL 4f15cb1 (a dropping lane does not count towards the wait limit), flow 4aad68c, from an empty build folder at 41dd1e5; synthesis 61,741 cells; place stage +40.1 ps; tree estimate port registers -17.7 to +22.3 ps of the mean; GRT overflow 0 (813,046 um), setup +0.67 ps, hold +5.0 ps; detailed route 0 violations after 9 iterations (189 min, 648,746 um); ECO stage 95 hold buffers, 10 buffers, reroute of 208 nets to 0 violations in its first attempt (91.5 min), threshold-voltage stage 0 swaps (own readings: SS setup +11.0 ps, FF hold +4.4 ps); SIGNOFF FAIL: 25 passed, slack fails (setup -2.2 ps at SS, m_axi_arready into an AR queue clock gate) and ir fails (VSS 21.9 mV, 3.13%), goals open (IR goal); clocks pass (port skew 28.5 ps, clock pin slew 44.9 ps at TT); record renewed (2,132 excepted endpoints); own checks core skew 98.7 ps, 5,796 trunk runs; handoff-checks pass; runs/15_tenth_full_pass.rst"
+full_pass_10_eco,signoff (whole run),13.9,,,0,4.3,0,0,14221,,"ECO, eco-vt and final stages of 2484781 on the routed database of full_pass_10 (RTL 4f15cb1, flow 4aad68c): port budgets read again after the SPEF in both ECO stages, clkbuf_leaf_4_core_clk and place8840 moved onto their VSS strap; ECO 94 hold buffers, 10 buffers, 9 resized, reroute of 210 nets to 0 violations in its first attempt (91.4 min); eco-vt 0 swaps; SIGNOFF OPEN: 27 passed, open only on the IR goal (19.8 mV against 19); setup +13.9 ps at SS, hold +4.3 ps at FF, VSS drop 19.8 mV (2.83%), VDD 16.1 mV (2.30%), port skew 28.4 ps, clock pin slew 44.9 ps; record renewed; own checks core skew 98.7 ps, 5,796 trunk runs; runs/16_tenth_full_pass_eco.rst"

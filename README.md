@@ -14,25 +14,25 @@ signal inputs, and every fourth M6 and M7 track reserved).
 
 ![Routed layout of elvan_d2d](runs/layout.png)
 
-The picture shows the routed layout of run `full_pass_10` (RTL `4f15cb1`, not yet signed off): the signal layers M2
-to M7 in grey, the M8 and M9 supply mesh in light blue and red, the reorder
+The picture shows the routed layout of run `full_pass_10_eco` (RTL `4f15cb1`): the signal layers M2 to M7 in grey, the M8 and M9 supply mesh in light blue and red, the reorder
 window's two macro pairs center-west and the replay buffer's two pairs
 center-east in amber, the TSV keep-out hatched in the southeast corner, and
 the pin edges in green (west, north, and the south span west of the keep-out).
 
-**The block is not signed off.** The release run is `full_pass_6`
-(`runs/11_sixth_full_pass.rst`): `make signoff` took the RTL of commit
-`eae01db` from an empty build folder through routing and the ECO stage with
-the flow of commit `17cc910`; its sign-off found one hold miss of 0.36 ps at
-FF, so the threshold-voltage stage of commit `f426c0e` was added and
-`make signoff SIGNOFF_ARGS=--record` continued from the kept stages (their
-inputs unchanged by content). It gave `SIGNOFF OPEN elvan_d2d (not signed
-off): 27 passed; open: goals`. Setup, hold, data slew, clock pin slew,
-routing, DRC, LVS and the IR check pass. Three rows stay open, each in
-`signoff/pending` with its figure and cause, and each missed by three or more
-different attempts: the project's IR goal of 19 mV (19.9 mV on VSS; the 3%
-check passes), core clock skew (112.4 ps against 80 ps, an own check) and
-5,843 trunk runs below M6 (the rules report, an own check).
+**The block is not signed off.** The release run is `full_pass_10_eco`
+(`runs/16_tenth_full_pass_eco.rst`), tagged `v1.4`. Run `full_pass_10`
+(`runs/15_tenth_full_pass.rst`) took the RTL of commit `4f15cb1` from an
+empty build folder through detailed routing with the flow of commit
+`4aad68c`, and `full_pass_10_eco` reran the ECO, threshold-voltage and final
+stages of commit `2484781` on that routed database. Its
+`make signoff SIGNOFF_ARGS=--record` gave `SIGNOFF OPEN elvan_d2d (not signed
+off): 27 passed; open: goals`. Setup, hold, data slew, clock pin slew, port
+register skew, routing, DRC, LVS and the IR check pass. Three rows stay
+open, each in `signoff/pending` with its figure and cause, and each missed
+by three or more different attempts: the project's IR goal of 19 mV
+(19.8 mV on VSS; the 3% check passes), core clock skew (98.7 ps against
+80 ps, an own check) and 5,796 trunk runs below M6 (the rules report, an own
+check).
 
 The RTL of this run carries the mends of commits `decf341` to `eae01db`:
 link training after a restart of either end (evidence for link up from the
@@ -49,51 +49,44 @@ from the synchronized fill levels, and a lane that drops its word does not
 count towards the wait limit in that cycle (Training in
 `doc/specification.rst`). The bench runs `skew_search_phases`,
 `skew_search_edge` and `skew_search_spread` pass at every depth from 7 to 12
-(`make bench-depths`, 18 passed). Run `full_pass_10`
-(`runs/15_tenth_full_pass.rst`) took this RTL from an empty build folder to
-GDS with the tree stage of commit `4aad68c`, which splits the leaves that
-come near the clock pin slew limit and delays early port registers towards
-their clock's mean. Its `make signoff SIGNOFF_ARGS=--record` gave `SIGNOFF FAIL elvan_d2d (not
-signed off): 25 passed; failed: ir, slack; open: goals`. Setup at SS misses
-by 2.2 ps on one endpoint (`m_axi_arready` into an AR queue clock gate, an
-input port path whose reference register the ECO stage does not renew after
-routing), and the IR check on VSS reads 21.9 mV (3.13%) against 3%. The
-clocks group passes: port register skew 28.5 ps against 45.45 ps (59.2 ps
-in the sign-off of commit `d2cb2d9`) and clock pin slew at TT 44.9 ps
-against 60 ps (67.8 ps there). The record was renewed from this run, with
+(`make bench-depths`, 18 passed).
+
+**Tree and ECO stages.** The tree stage of commit `4aad68c` splits the
+leaves that come near the clock pin slew limit and delays early port
+registers towards their clock's mean, so port register skew reads 28.4 ps
+against 45.45 ps and clock pin slew at TT 44.9 ps against 60 ps. The ECO
+stages of commit `2484781` read the port budgets again once the extracted
+parasitics are in, because sign-off takes each budget's reference register
+from the routed tree (setup at SS went from -2.2 to +13.9 ps), and move two
+strong drivers at a rail end beside `u_window.u_bank2` onto their VSS strap
+(the VSS drop went from 21.9 mV, 3.13%, to 19.8 mV, 2.83%). The record holds
 2,132 excepted endpoints. The 108 more than the 2,024 of `full_pass_6` are
-the lane search's 27 registers `held` and `step_last`, whose inputs lie behind the
-deskew FIFO words and fall under those words' bound. The own checks give
-core clock skew 98.7 ps (open, as before) and 5,796 trunk runs off M6 and
-M7 (open), and `make handoff-checks` passes on its views, which are not a
-release. Until this
-RTL signs off, the release views of `v1.3` remain those of `full_pass_6`
-(RTL `eae01db`), before the lane search mends; the table below gives
-`full_pass_10`. Runs `full_pass_7` to `full_pass_9`, of the earlier
-lane search RTL, are recorded in `runs/12_seventh_full_pass.rst` to
-`runs/14_ninth_full_pass.rst`. Only `full_pass_7` reached sign-off, and its
-build folder was not kept.
+the lane search's 27 registers `held` and `step_last`, whose inputs lie
+behind the deskew FIFO words and fall under those words' bound. Runs
+`full_pass_7` to `full_pass_9`, of the earlier lane search RTL, are recorded
+in `runs/12_seventh_full_pass.rst` to `runs/14_ninth_full_pass.rst`. Only
+`full_pass_7` reached sign-off, and its build folder was not kept.
 
 ## Targets and results
 
-Figures come from run `full_pass_10` (RTL `4f15cb1`, flow `4aad68c`, commit
-`41dd1e5` built from an empty build folder), from its sign-off reports and
-own checks unless marked. That run is not signed off: setup at SS and the
-IR check fail.
+Figures come from run `full_pass_10_eco` (RTL `4f15cb1`, flow `4aad68c`
+from an empty build folder through detailed routing, ECO stages of commit
+`2484781`), from its sign-off reports and own checks unless marked. The run
+is not signed off: the IR goal, core clock skew and the trunk runs stay open.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Setup at SS, TT and FF, every clock, func and shift | slack >= 0 at 1.1 GHz | -2.2 ps at SS (open, one endpoint: `m_axi_arready` into an AR queue clock gate), +135.1 ps at TT, +212.1 ps at FF | `signoff` slack |
-| Hold at SS, TT and FF | >= 0 | +18.5 ps at SS, +9.8 ps at TT, +4.4 ps at FF | `signoff` slack |
+| Setup at SS, TT and FF, every clock, func and shift | slack >= 0 at 1.1 GHz | +13.9 ps at SS, +156.6 ps at TT, +216.6 ps at FF | `signoff` slack |
+| Hold at SS, TT and FF | >= 0 | +18.5 ps at SS, +9.8 ps at TT, +4.3 ps at FF | `signoff` slack |
 | Clock skew, each clock | 80 ps | core 98.7 ps (open), receive 20.7 ps, AXI4-Lite 9.9 ps (slow corner, extracted) | `make clock-skew` |
 | `cfg_clk` to `core_clk` offset | 80 ps | -12.6 ps | `make clock-skew` |
-| Port register skew | a twentieth of the period | 28.5 ps core, 6.1 ps receive, 4.8 ps AXI4-Lite at SS | `signoff` clocks |
+| Port register skew | a twentieth of the period | 28.4 ps core, 6.1 ps receive, 4.8 ps AXI4-Lite at SS | `signoff` clocks |
 | Clock pin slew at TT | 60 ps | 44.9 ps, 0 of 19,115 pins over | `signoff` clocks |
 | Data slew | 0.32 ns | 0.2575 ns at SS, 0.2587 ns at TT, 0.2667 ns at FF, 0 pins over | `signoff` electrical |
-| Instances | about 50,000 | 74,156 standard-cell instances as `make slvt-share` counts them (61,733 after synthesis); `make cell-counts` was not run on this database | `make slvt-share`, `signoff` record |
+| Instances | about 50,000 | 74,155 standard-cell instances as `make slvt-share` counts them (61,733 after synthesis); `make cell-counts` was not run on this database | `make slvt-share`, `signoff` record |
 | Utilization at the start | 52% | 62.43% routed | `make utilization` |
 | Outline | 1.6 : 1, at most 29,650 um2 | 217.120 x 136.480 um, 29,633 um2, fixed | `signoff` goals |
-| SLVT share | at most 32% | 0.30% | `make slvt-share` |
+| SLVT share | at most 32% | 0.31% | `make slvt-share` |
 | Write burst, 16 beats | 17.0 cycles | 17.00 | bench run `workload` |
 | Two-way rate | reported | 1.708 beats per cycle | bench run `workload` |
 | W credit loop | 43 cycles, below 48 credits | 42 cycles | bench run `workload` |
@@ -101,7 +94,7 @@ IR check fail.
 | Restart turnaround | under 24 cycles, so that a round trip stays under the 48 cycles of three clear blocks | 11 cycles at most | bench run `resets` |
 | Coverage | 90% of lines and branches | 99.86% of lines (1,446 of 1,448) and 99.85% of branches (666 of 667) with the thirteenth run, one exclusion; 99.7% of each by the twelve runs of the design's own bench alone. Not covered: the saturation of a 32-bit counter at 0xFFFF_FFFF | `signoff` coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 (default draw); 27 of 30, 20 of 20 (`--seed 2`, commit `41dd1e5`) | `signoff` mutants |
-| Static IR drop | 3% of 0.7 V per rail; goal 19 mV | VDD 16.1 mV (2.30%), VSS 21.9 mV (3.13%, open); goal open | `signoff` ir, goals |
+| Static IR drop | 3% of 0.7 V per rail; goal 19 mV | VDD 16.1 mV (2.30%), VSS 19.8 mV (2.83%); goal open | `signoff` ir, goals |
 | Power | reported | 91.68 mW on the bench workload at TT | `signoff` power |
 | Detailed routing | no violation | 0 violations (the ECO stage's reroute too) | `signoff` routing |
 | DRC and LVS | no violation | DRC clean in the 62 of 308 windows that the deck ran on; LVS clean | `signoff` drc, lvs |
@@ -112,13 +105,17 @@ IR check fail.
 Timing is read with scan flops, clock gates, 5% OCV, the 10% macro derate
 and the uncertainties in. The SRAM macros have typical timing views only, so
 every figure that depends on them is an estimate, power and drop included.
+Sign-off adds the 3 mW of `[power] macro_mw` in `signoff/elvan_d2d.limits.toml`
+to each macro's Liberty power, so on the workload a register-file bank draws
+9.1 mW and a replay bank 6.1 mW, where the requirements assume 3 mW a macro.
 
-## Release 1.3
+## Release 1.4
 
-The release is tagged `v1.3`. It hands off the routed block of
-`full_pass_6`, which is not signed off: the IR goal, core clock skew and
-the trunk rule stay open, as listed above. Release `v1.2` handed off
-`full_pass_5_eco` (the RTL before the link training mends), `v1.1`
+The release is tagged `v1.4`. It hands off the routed block of
+`full_pass_10_eco` (RTL `4f15cb1`), which is not signed off: the IR goal,
+core clock skew and the trunk rule stay open, as listed above. Release `v1.3`
+handed off `full_pass_6` (RTL `eae01db`, before the lane search mends),
+`v1.2` `full_pass_5_eco` (the RTL before the link training mends), `v1.1`
 `full_pass_5` and `v1.0` `full_pass_4`.
 
 | View | File in `build/handoff/` |
@@ -136,17 +133,17 @@ stages) and then `make handoff` and `make handoff-checks`. The views are build r
 repository. `doc/integration.rst` tells the chip team how to place, clock,
 supply and test a copy. Known limits of the release:
 
-- Hold at FF has 2.0 ps to spare, from the arbiter's slot register into a
-  replay buffer macro's data input; setup at SS 9.1 ps, from `m_axi_wready`
-  into the W register slice.
+- Hold at FF has 4.3 ps to spare, from `scan_in[8]` into a scan input of the
+  link controller's unattributed error count; setup at SS 13.9 ps, from the
+  link state register into the arbiter's slot payload.
 - The Liberty models leave out the block's own OCV (`write_timing_model`
   ignores derates), and their output tables are exact at the constraints'
   10 fF load only. A top that reads only the `-max` views is optimistic for
   output hold.
-- Core clock skew is 112.4 ps against 80 ps.
-- The clock trunks leave M6 and M7 in 5,843 runs, against the first
+- Core clock skew is 98.7 ps against 80 ps.
+- The clock trunks leave M6 and M7 in 5,796 runs, against the first
   manufacturing rule.
-- The static drop on VSS is 19.9 mV, inside the 3% check but over the 19 mV
+- The static drop on VSS is 19.8 mV, inside the 3% check but over the 19 mV
   goal.
 
 ## RTL freeze
@@ -193,70 +190,58 @@ Closed:
   the default draw (commit `41dd1e5`); the four-state check.
 - A fixed outline of 217.120 x 136.480 um that puts the reserved tracks of
   copies in R0, MX, MY and R180 on one grid (`make handoff-copies` passes).
-- A routed database and GDS of the full block from `make signoff` on an
-  empty build folder (`full_pass_6`), with 0 routing violations, DRC and LVS
-  clean, the IR check passed on both rails, and clock pin slew within 60 ps
-  at TT.
+- A routed database and GDS of the full block of the RTL of `4f15cb1`
+  (`full_pass_10` from an empty build folder, `full_pass_10_eco`), with
+  0 routing violations, DRC and LVS clean, the IR check passed on both
+  rails, port register skew within a twentieth of the period and clock pin
+  slew within 60 ps at TT.
 - Setup, hold and data slew at every corner and in both modes, by the ECO
-  stage on that routed database (137 hold buffers, one buffer among the far
-  loads of the W queue test enable, 5 resized cells, a reroute of the 296
-  changed nets to 0 violations) and the threshold-voltage stage after it
-  (one SLVT buffer made LVT for a 0.36 ps hold miss that the reroute left,
-  with no wire changed). Both stages run by default between `route` and
-  `final`.
+  stage on that routed database (94 hold buffers, 10 buffers, 9 resized
+  cells, two drivers moved onto their VSS strap, a reroute of the 210
+  changed nets to 0 violations) and the threshold-voltage stage after it (no
+  swap needed). Both stages run by default between `route` and `final`, and
+  both read the port budgets again on the extracted wires.
 - Scan: 16 chains (13 core, 2 receive, 1 configuration), stitched after
   global placement and regrouped along the tree, every `scan_out` buffered;
   the shift simulation passes on the final netlist.
-- Utilization 62.26% and SLVT share 0.33% on the routed database.
+- Utilization 62.43% and SLVT share 0.31% on the routed database.
 - `make handoff` and `make handoff-checks` on the routed database of
-  `full_pass_6`: the
+  `full_pass_10_eco`: the
   abstract's pins and size agree with the database and the GDS, four copies
   keep their reserved tracks on the kit's grid, and the two-sided Liberty
   models agree with the block at every port and corner.
 - CI (`.ci/run`, which calls `make ci`) passes in a fresh clone of commit
-  `f74b08b` with an empty `HOME`, in 46 minutes (12 passed, 0 failed), beside
-  the first stages of `full_pass_8`. Later commits add the bench bad cases
-  of `ae6ba98` and `41dd1e5` to CI, change the tree stage, which CI does not
-  run, and mend the lane search (`4f15cb1`). On `41dd1e5` the sign-off
-  bench, coverage and mutant groups, `make bench-depths` and the three bench
-  bad cases pass by hand; CI as a whole has not been run by hand since
-  `f74b08b`.
+  `151d4d5` with an empty `HOME`, in 38 minutes (15 passed, 0 failed). Later
+  commits change documents and run records only.
 
 Open (each listed in `signoff/pending`):
-- The IR goal of 19 mV: 21.9 mV on VSS in `full_pass_10` (19.9 mV in
-  `full_pass_6`). Grids A, C, E and E2 were tried, and E2 has M9 at the
-  deck's widest strap.
-- Core clock skew 98.7 ps in `full_pass_10` (112.4 ps in `full_pass_6`,
-  103.1 ps in `full_pass_5_eco`, 121.4 ps in `full_pass_4`); in `full_pass_6`
-  it was estimated at 77.3 ps by the tree step; the spread runs from
-  the slave port's B output queue registers (364.3 ps) to the W queue's
-  (476.6 ps).
-- 5,796 trunk runs off M6 and M7 in `full_pass_10` (5,843 in
+- The IR goal of 19 mV: 19.8 mV on VSS in `full_pass_10_eco`, at the pin of
+  `u_window.u_bank2` (19.9 mV in `full_pass_6`). Grids A, C, E and E2 were
+  tried, and E2 has M9 at the deck's widest strap; the ECO stage moves the
+  rail-end drivers that read 21.9 mV in `full_pass_10`. The banks draw their
+  Liberty power plus 3 mW in this figure (see Targets and results). With
+  3 mW a macro, as the requirements assume, a scratch drop analysis of the
+  same layout (not a project check) read 12.6 mV.
+- Core clock skew 98.7 ps in `full_pass_10_eco` (112.4 ps in `full_pass_6`,
+  103.1 ps in `full_pass_5_eco`, 121.4 ps in `full_pass_4`); the spread runs
+  from 384.5 ps (`u_window.ack_distance[6]`) to 483.2 ps (a W queue
+  register) at SS.
+- 5,796 trunk runs off M6 and M7 in `full_pass_10_eco` (5,843 in
   `full_pass_6`). The gate copies doubled the trunk nets.
   Three methods were tried (`runs/08_fourth_full_pass.rst`); the one that
   works in a window stops in OpenROAD 26Q2 with a crash or DRT-0218.
-
-Also open on the RTL of `4f15cb1` (run `full_pass_10`), and not in
-`signoff/pending`, since neither has had an attempt yet:
-- Setup at SS, -2.2 ps on one endpoint (`m_axi_arready` into
-  `u_master_port.u_ar_queue.g_entry[0].u_gate.u_icg_copy_2/ENA`). The ECO
-  stage reads the SDC of an earlier stage, whose input delays keep a
-  reference register chosen before routing, so its own reading put the path
-  above its 10 ps margin.
-- The IR check on VSS, 21.9 mV (3.13%) against 3% of 0.7 V, at a core clock
-  leaf buffer; `full_pass_6` read 19.9 mV (2.84%).
 
 A row may stay open once three different, well-founded attempts have missed it.
 Rows that have not had three are marked "no".
 
 | Row | Attempts | Three? | Best figure |
 |---|---|---|---|
-| Setup at SS (closed) | the W register slice closed the earlier class; repair at the tree and global route; the ECO stage with a 10 ps margin | closed | +9.1 ps (`full_pass_6`) |
-| Hold at FF (closed) | repair at the tree on delay cells at both corners; the ECO stage, whose reroute now finishes; the threshold-voltage stage after it | closed | +2.0 ps (`full_pass_6`) |
-| Data slew (closed) | a 20% slew margin; a buffer on every `scan_out`; a buffer among the far loads in the ECO stage | closed | 0.3149 ns at FF (`full_pass_6`) |
-| IR goal | grids A, C, E and E2 | yes | 19.7 mV (`full_pass_5`, `full_pass_5_eco`), 19.9 mV now |
-| Core skew | clock wires split at 50 um; smaller clusters with 30 um splitting (trial, 201.5 ps estimated); gate copies with a wide W queue | yes | 103.1 ps (`full_pass_5_eco`), 112.4 ps now |
-| Trunk runs | the global router's clock layers; guides lifted to M6 and M7; a trunk-first route (crashes in OpenROAD 26Q2) | yes | 4,237 (`full_pass_4`), 5,843 now |
+| Setup at SS (closed) | the W register slice closed the earlier class; repair at the tree and global route; the ECO stage with a 10 ps margin, on port budgets read again after extraction | closed | +13.9 ps (`full_pass_10_eco`) |
+| Hold at FF (closed) | repair at the tree on delay cells at both corners; the ECO stage, whose reroute now finishes; the threshold-voltage stage after it | closed | +4.3 ps (`full_pass_10_eco`) |
+| Data slew (closed) | a 20% slew margin; a buffer on every `scan_out`; a buffer among the far loads in the ECO stage | closed | 0.2667 ns at FF (`full_pass_10_eco`) |
+| IR goal | grids A, C, E and E2; rail-end drivers moved onto their strap | yes | 19.7 mV (`full_pass_5`, `full_pass_5_eco`), 19.8 mV now |
+| Core skew | clock wires split at 50 um; smaller clusters with 30 um splitting (trial, 201.5 ps estimated); gate copies with a wide W queue | yes | 98.7 ps now (`full_pass_10`, `full_pass_10_eco`) |
+| Trunk runs | the global router's clock layers; guides lifted to M6 and M7; a trunk-first route (crashes in OpenROAD 26Q2) | yes | 4,237 (`full_pass_4`), 5,796 now |
 
 ## Known weaknesses
 
@@ -281,12 +266,19 @@ Rows that have not had three are marked "no".
   `full_pass_6`). The stage repairs setup with
   10 ps to spare because its own extraction read setup 5 ps better than
   sign-off on `full_pass_5`.
-- Hold at FF has 2.0 ps to spare on the routed block. Timing a top flat, with
+- Hold at FF has 4.3 ps to spare on the routed block. Timing a top flat, with
   the block's netlist and parasitics, can read hold inside a block a few ps
   worse than the block alone; no flat top was timed.
 - The hand-off models' output tables are moved onto the block's own arrivals
   at 10 fF, so at that load the model check agrees partly by construction;
   at 20 fF the tables were up to 4.9 ps optimistic for setup.
+- The ECO stage moves the drivers named in `ECO_STRAP_CELLS` (two, read
+  from the voltage map of `full_pass_10`) onto their VSS strap; it finds no
+  others by itself. On `full_pass_10`, 167 buffers of x8 and stronger stood
+  more than 1 um past the last M5 strap of one rail at a row end beside a
+  macro, 63 of them drawing over 5 uW, because the tree builder and repair
+  place buffers in the macro channels. A change of netlist or placement can
+  put a different driver at such a rail end.
 - The drop analysis feeds each supply bump at one point of one M9 strap. A
   bump's pad would cover several straps and read less drop; no pad size is
   given, so the point model stands, on the safe side.
